@@ -4,7 +4,7 @@
 
 DESIGN         := bbf
 TAPS           ?=
-THREADS        ?= 4
+THREADS        ?= 8
 OPENROAD       ?= openroad
 YOSYS          ?= yosys
 PYTHON         ?= $(or $(PYTHON_EXE),python3)

@@ -59,6 +59,25 @@ between the block and the chip, because their drops add. The block plans
 1.5% of the supply with its rails fed at modelled TopMetal2 crossings,
 and leaves 1.0% to the chip's grid down to the block's TopMetal1 pins.
 
+The sign-off IR-drop check assumes the chip grid in the table below. Each
+crossing of a modelled TopMetal2 strap with a TopMetal1 strap of the same
+net is one ideal feed point. A chip grid with a wider strap pitch than
+this must be checked again with its own feed points.
+
+===========================  ==============================================
+Item                         Assumed chip grid
+===========================  ==============================================
+TopMetal2 direction          horizontal, across the block's TopMetal1 straps
+Strap pitch, each net        100 um
+VDD straps                   25 um above the core's lower edge, then every 100 um
+VSS straps                   75 um above the core's lower edge, then every 100 um
+Feed points                  64 TopMetal1 straps x 16 crossings on each net
+===========================  ==============================================
+
+The feed points are generated from the floorplan (``make power-sources``)
+into the sign-off configuration, and ``make check-power-sources``
+confirms that they match the current straps.
+
 5. Test
 =======
 

@@ -141,24 +141,31 @@ the standard cells of the scan-inserted netlist and the nine macros fill
 estimate of A_c was 0.62 mm2, which gives a core of 3.80 mm2, or about
 2,390 by 1,590 um.
 
-The floorplan script derives the outline from the scan-inserted netlist
-each time it runs. The die is inset from the core by 10.08 um (21 sites)
-in x and 11.34 um (3 rows) in y, and the core height h solves
+The die is inset from the core by 10.08 um (21 sites) in x and 11.34 um
+(3 rows) in y, and the core height h solves
 1.5 h^2 + (3 x 11.34 - 2 x 10.08) h - A = 0 for a 3:2 die, rounded to
-whole rows and sites. The figures below were computed in run r08.
+whole rows and sites. The outline was computed from the scan-inserted
+netlist of the frozen RTL (section 9) in run r13, and the floorplan script
+now holds it fixed. The script still prints the outline that the current
+netlist would give, so a change of cell area shows against the fixed die.
 
-=====================================  ==================
-Quantity                               Run r08
-=====================================  ==================
-Standard cells, scan netlist           658,950 um2
-Macros                                 1,355,851 um2
-Core area at 52%                       3,874,618 um2
-Core                                   2,417.76 x 1,602.72 um
-Die                                    2,437.92 x 1,625.40 um
-Starting utilization                   51.99%
-=====================================  ==================
+The table gives the derivation at freeze and, for comparison, at run r08.
 
-The outline is fixed at RTL freeze, which has not been declared yet.
+=====================================  ==================  ==================
+Quantity                               Run r08             Run r13, freeze
+=====================================  ==================  ==================
+Standard cells, scan netlist           658,950 um2         663,160 um2
+Macros                                 1,355,851 um2       1,355,851 um2
+Core area at 52%                       3,874,618 um2       3,882,713 um2
+Core                                   2,417.76 x          2,417.76 x
+                                       1,602.72 um         1,602.72 um
+Die                                    2,437.92 x          2,437.92 x
+                                       1,625.40 um         1,625.40 um
+Starting utilization                   51.99%              52.10%
+=====================================  ==================  ==================
+
+The die area is 2,437.92 x 1,625.40 um = 3,962,595 um2 (``die_area_um2``),
+and it is a sign-off goal of the block from freeze on.
 
 5.2 Lane bands
 --------------
@@ -222,10 +229,12 @@ active coefficient sets and the configuration registers) sit behind
 7. Power
 ========
 
-The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1
-vertical straps. The Metal5 straps also cross the SRAMs to reach their
-Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The block's supply
-pins are the TopMetal1 straps. TopMetal2 is left to the chip.
+The grid has Metal1 rails under every cell row and TopMetal1 vertical
+straps at a pitch of 37.8 um, joined by via stacks at each crossing. The
+block's supply pins are the TopMetal1 straps. Metal5 straps cross the
+SRAMs only, to reach their Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``), because Metal5 straps in the core would block the via stacks
+to the other net's rails. TopMetal2 is left to the chip.
 
 The specification's limit is 2.5% static drop on each rail. Because the
 chip's drop adds to the block's, the block plans 1.5% with its supply fed
@@ -244,3 +253,16 @@ stay frozen, at most 150 instances may be added and 300 moved, and new
 flip-flops join existing clock leaves and scan chains. The ECO is a
 script on the routed base database, proved equivalent to the changed RTL
 and signed off again.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at the files of commit 9496c61, the last RTL change,
+which keeps both coefficient sets in the lanes (run r12). The outline of
+section 5.1 was fixed from this netlist. From freeze on, an RTL change
+needs a reason from a sign-off report, a finding of the design review or
+a failing test, and is listed in the table below with that reason.
+Coverage runs in continuous integration from freeze on, with the
+specification's bars of 90% of lines and 90% of branches.
+
+No RTL change has been made since freeze.

@@ -5,7 +5,7 @@
 FLOORPLAN_PY := flow/scripts/floorplan.py
 PDN_TCL      := flow/scripts/pdn.tcl
 
-.PHONY: scan stitch check-floorplan
+.PHONY: scan stitch check-floorplan power-sources check-power-sources
 
 scan:   $(BUILD)/2_2_scan.odb
 stitch: $(BUILD)/3_2_stitch.odb
@@ -45,3 +45,14 @@ $(BUILD)/3_2_stitch.odb: $(SIGNATURES)/3_2_stitch
 check-floorplan: $(BUILD)/3_2_stitch.odb
 	$(OPENROAD) -no_init -no_splash -python -exit flow/scripts/check_floorplan.py \
 	    $(BUILD)/3_2_stitch.odb $(SETTINGS) 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Feed points of the IR-drop check, committed as signoff/bbf.power.toml
+power-sources: $(BUILD)/2_floorplan.odb
+	$(OPENROAD) -no_init -no_splash -python -exit flow/scripts/power_sources.py \
+	    $(BUILD)/2_floorplan.odb signoff/bbf.power.toml
+
+# The committed feed points must match this floorplan's straps
+check-power-sources: $(BUILD)/2_floorplan.odb
+	$(OPENROAD) -no_init -no_splash -python -exit flow/scripts/power_sources.py \
+	    $(BUILD)/2_floorplan.odb $(BUILD)/bbf.power.toml
+	diff -q signoff/bbf.power.toml $(BUILD)/bbf.power.toml

@@ -145,6 +145,11 @@ for inst in cells:
 # Outline
 # ====================================================================
 
+# The outline was derived from the frozen RTL's scan netlist and is now
+# held fixed. The derivation is still printed, so a change of cell area
+# shows against the locked die.
+locked_die = (2437.92, 1625.40)
+
 # With core area A, insets mx and my and a 3:2 die, the core height h
 # solves 1.5 h^2 + (3 my - 2 mx) h - A = 0.
 core_area_target = (cell_area + macro_area) / utilization
@@ -160,9 +165,13 @@ def core_for(rows):
 
 # Of the two row counts around the exact height, the one nearer 52% wins.
 rows = math.floor(exact_height / row_height)
-core_width, core_height = min(
+derived_core = min(
     (core_for(count) for count in (rows, rows + 1)),
     key=lambda size: abs((cell_area + macro_area) / (size[0] * size[1]) - utilization))
+derived_die = (derived_core[0] + 2 * inset_x, derived_core[1] + 2 * inset_y)
+
+core_width = round((locked_die[0] - 2 * inset_x) / site_width) * site_width
+core_height = round((locked_die[1] - 2 * inset_y) / row_height) * row_height
 die_width = core_width + 2 * inset_x
 die_height = core_height + 2 * inset_y
 start_utilization = (cell_area + macro_area) / (core_width * core_height)
@@ -172,8 +181,9 @@ print(f"{'standard cells, scan netlist':<34} {cell_area:>12.0f} um2")
 print(f"{'macros, 9 of {:.2f} x {:.2f}'.format(sram_width, sram_height):<34}"
       f" {macro_area:>12.0f} um2")
 print(f"{'core area for 52%':<34} {core_area_target:>12.0f} um2")
+print(f"{'derived die':<34} {derived_die[0]:>8.2f} x {derived_die[1]:.2f} um")
+print(f"{'locked die':<34} {die_width:>8.2f} x {die_height:.2f} um")
 print(f"{'core':<34} {core_width:>8.2f} x {core_height:.2f} um")
-print(f"{'die':<34} {die_width:>8.2f} x {die_height:.2f} um")
 print(f"{'die aspect':<34} {die_width / die_height:>16.4f}")
 print(f"{'starting utilization':<34} {100 * start_utilization:>15.2f}%")
 
