@@ -266,3 +266,91 @@ Coverage runs in continuous integration from freeze on, with the
 specification's bars of 90% of lines and 90% of branches.
 
 No RTL change has been made since freeze.
+
+10. Implementation checks
+=========================
+
+The sign-off run does not measure the clock targets of section 6, the
+scan shift or the state of the outputs after reset, so the block has its
+own checks for them. Each check reads a database, prints one line for each
+item and a closing line with the numbers passed and failed, and fails when
+its database or a tool is missing or its output cannot be read. The
+sign-off target runs all three on the final database. Results go to
+``build/checks/bbf`` unless ``CHECKS`` names another folder.
+
+10.1 Checks and limits
+----------------------
+
+The checks, their limits and their commands are listed below.
+
+======  ===============================================  =====================================================
+Check   Limit                                            Command
+======  ===============================================  =====================================================
+Clock   insertion delay at most 2.7 ns at the slow       ``make check-clock CLOCK_DB=db [CLOCK_SPEF=spef]``
+        corner, SRAM clock lead 0.6 to 0.9 ns at all
+        18 pins, port register skew reported only
+Scan    every chain shifts its pattern through           ``make check-scan SCAN_DB=db``
+        unchanged, 10 chains with only their own clock
+        running
+Reset   the six control outputs known and at their       ``make check-reset RESET_DB=db``
+        idle value from the fourth cycle after release
+        until 300 ``hclk`` cycles have passed
+======  ===============================================  =====================================================
+
+Without ``CLOCK_SPEF`` the clock check uses the placement estimate of the
+parasitics. ``CLOCK_LIMIT_NS`` can tighten its insertion limit, and a
+value above 2.7 ns stops the check with an error.
+
+10.2 Results
+------------
+
+The checks were run on the databases in the table below. The final
+database did not exist yet. A stand-in was made from the globally routed
+database by the filler step of the final stage, with slow-corner
+parasitics written from the placement estimate. It holds the 142 antenna
+diodes of global routing, 142,564 fill cells and the tie cells, clock
+buffers and hold buffers of the earlier stages, and the netlist that the
+simulations read from it includes the fill cells.
+
+==================  ======================================  ===================  ===================
+Database            Clock                                   Scan                 Reset
+==================  ======================================  ===================  ===================
+``3_2_stitch.odb``  not run, no clock tree                  10 passed, 0 failed  6 passed, 0 failed
+``4_cts.odb``       2 passed, 0 failed (2.325 ns, lead      10 passed, 0 failed  6 passed, 0 failed
+                    within at 18 pins, skew 0.325 ns)
+Stand-in            2 passed, 0 failed (2.341 ns, lead      10 passed, 0 failed  6 passed, 0 failed
+                    within at 18 pins, skew 0.333 ns)
+==================  ======================================  ===================  ===================
+
+A clock check took 18 to 27 s on two threads, a scan check 32 to 40 s and
+a reset check 6 to 10 s. Chains 0 and 1 hold 437 flip-flops, chains 2 to
+8 hold 436 and chain 9 holds 82.
+
+10.3 Negative run
+-----------------
+
+``make check-negative NEGATIVE_DB=db [CLOCK_SPEF=spef]`` writes faulty
+copies of a good database into a scratch folder, runs the checks on them
+and on a missing database, and passes only when every check fails with
+the line given below. It passed on ``4_cts.odb`` in 69 s with the lines
+in the table, closing with ``negative: 7 passed, 0 failed``. On the
+stand-in it gave the same lines with an insertion delay of 2.341 ns.
+
+=============  ============================================  ==========================================================================
+Case           Faulty input                                  Observed line
+=============  ============================================  ==========================================================================
+Clock limit    insertion limit tightened to 1.0 ns           ``FAIL insertion delay 2.325 ns, limit 1.0 ns``
+Clock lead     ``A_CLK`` of lane 0 SRAM 0 moved onto a       ``FAIL SRAM clock lead outside 0.6 to 0.9 ns at 1 of 18 pins``
+               register leaf net in lane 2
+Scan           first flip-flops of chains 0 and 9 on each    ``chain 0 clk length 437: fail, 501 of 501 bits wrong, first at shift 437``
+               other's clock net, so the chains trace as
+               before
+                                                             ``chain 9 hclk length 82: fail, 238 of 501 bits wrong, first at shift 83``
+Reset          ``RESET_B`` of the ``hrdata[0]`` register     ``output hrdata: fail, 296 unknown and 0 wrong of 296 samples, first at 180.0 ns``
+               tied high
+Missing        no database, for each of the three checks     ``scan_flush: no database ...``, ``reset_xcheck: no database ...``,
+                                                             and ``clock_targets: no database ...`` in the tool's error line
+=============  ============================================  ==========================================================================
+
+The final database and the extracted parasitics of the hand-off stage
+have not been checked yet, since neither exists.

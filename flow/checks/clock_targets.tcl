@@ -14,6 +14,16 @@ set lead_least_ns      0.6
 set lead_most_ns       0.9
 set corner             slow
 
+# CLOCK_LIMIT_NS can only tighten the limit. The negative run uses it to
+# see the check fail, and a looser value must never reach a sign-off run.
+if {[info exists ::env(CLOCK_LIMIT_NS)] && $::env(CLOCK_LIMIT_NS) ne ""} {
+    set override $::env(CLOCK_LIMIT_NS)
+    if {![string is double -strict $override] || $override <= 0 || $override > $insertion_limit_ns} {
+        error "clock_targets: CLOCK_LIMIT_NS $override is not a limit within $insertion_limit_ns ns"
+    }
+    set insertion_limit_ns $override
+}
+
 # ====================================================================
 # Parasitics and constraints
 # ====================================================================
@@ -219,10 +229,10 @@ set failed 0
 puts ""
 if {$insertion <= $insertion_limit_ns} {
     incr passed
-    puts [format "PASS insertion delay %.3f ns, limit %.1f ns" $insertion $insertion_limit_ns]
+    puts [format "PASS insertion delay %.3f ns, limit %s ns" $insertion $insertion_limit_ns]
 } else {
     incr failed
-    puts [format "FAIL insertion delay %.3f ns, limit %.1f ns" $insertion $insertion_limit_ns]
+    puts [format "FAIL insertion delay %.3f ns, limit %s ns" $insertion $insertion_limit_ns]
 }
 if {$lead_misses == 0} {
     incr passed

@@ -28,7 +28,8 @@ mkdir -p "$work"
 # Chains and netlist
 SCAN_DB=$database CHAINS_FILE=$work/chains.txt NETLIST_V=$work/bbf.v \
     timeout "$seconds" "$openroad" -no_init -no_splash -exit flow/checks/scan_chains.tcl \
-    > "$work/chains.log" 2>&1 || fail "chain trace failed, see $work/chains.log"
+    > "$work/chains.log" 2>&1 ||
+    fail "chain trace failed, $(grep -m1 -o 'scan_chains: .*' "$work/chains.log" || echo "see $work/chains.log")"
 grep '^chain ' "$work/chains.log"
 
 # Models and compile
