@@ -107,10 +107,13 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(SIGNATURES)/timing_model_%
 # Sign-off
 # ====================================================================
 
-# Every check runs, and the target fails if any of them failed
+# Every check runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v handoff
 	failed=0; \
-	signoff run signoff/$(DESIGN).toml || failed=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(notdir $(BUILD)) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) check-floorplan || failed=1; \
 	$(MAKE) check-clock CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(HANDOFF)/$(DESIGN)_slow.spef || failed=1; \
 	$(MAKE) check-scan SCAN_DB=$(BUILD)/6_final.odb || failed=1; \

@@ -98,3 +98,8 @@ set cts_pad_ns        0.13
 set cts_balance_ns    0.06
 set sram_lead_ns      0.75
 set hold_margin_ns    0.03
+set skew_buffer       sg13g2_buf_2
+set skew_stages       6
+set skew_stage_ns     0.12
+set skew_target_ns    0.6
+set skew_latest_ns    2.6

@@ -5,10 +5,13 @@ include = ["signoff/bbf.limits.toml", "signoff/bbf.power.toml"]
 design  = "design.json"
 patience = 4
 
+[vars]
+build = "bbf"
+
 [files]
-synth = "build/bbf/1_synth.v"
-odb   = "build/bbf/6_final.odb"
-gds   = "build/bbf/6_final.gds"
+synth = "build/$build/1_synth.v"
+odb   = "build/$build/6_final.odb"
+gds   = "build/$build/6_final.gds"
 
 # ====================================================================
 # Modes

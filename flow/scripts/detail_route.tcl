@@ -38,14 +38,16 @@ set violations   [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $::env(REPORTS)/5_2_route_antennas.txt]
 puts "detail_route: $violations routing violations, $antenna_nets antenna nets, $round repair rounds"
 
+# Violations and antenna nets are left for sign-off to judge, so a dirty
+# route still reaches the GDS. Unrouted nets stop the stage.
 if {![design_is_routed -verbose]} {
     error "detail_route: nets are left unrouted"
 }
 if {$violations > 0} {
-    error "detail_route: $violations routing violations, see $drc_report"
+    puts "detail_route: WARNING $violations routing violations, see $drc_report"
 }
 if {$antenna_nets > 0} {
-    error "detail_route: $antenna_nets nets over the antenna ratio"
+    puts "detail_route: WARNING $antenna_nets nets over the antenna ratio"
 }
 
 report_design_area

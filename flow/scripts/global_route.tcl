@@ -9,6 +9,9 @@ source $flow_root/scripts/report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
+# Test inputs stay free, as at the tree, so that shift paths get hold repair
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+
 # ====================================================================
 # Layers and pin access
 # ====================================================================
@@ -27,6 +30,28 @@ pin_access
 # Without -allow_congestion the router stops on overflow, which fails the stage
 global_route -congestion_report_file $::env(REPORTS)/5_1_grt_congestion.rpt \
     -congestion_iterations 30 -verbose
+
+# ====================================================================
+# Repair on global-route parasitics
+# ====================================================================
+
+# Long nets read up to 1 ns slower on their global routes than on the
+# placement estimate, so slew, setup and hold are repaired again here.
+set_max_transition $repair_slew_ns [current_design]
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
+    -max_wire_length $max_wire_um -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -match_cell_footprint \
+    -sequence $setup_moves
+repair_timing -hold -hold_margin $hold_margin_ns -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_grt_congestion_timing.rpt
 
 # ====================================================================
 # Antenna repair
