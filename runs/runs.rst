@@ -8,12 +8,21 @@ Magelang-BBF runs
 =================
 
 Each run below is a pass of the flow that decided something. Slack is at
-the slow corner with ideal clocks, the 0.26 ns setup uncertainty, 5%
-derates and scan flip-flops. Hold is with ideal clocks and is not
-repaired at placement, since the SRAM inputs carry the macro's full hold
-requirement until the early SRAM clock of the tree exists. No run has
-been routed yet, so DRC counts are not available (n/a). Global routing
-of the floorplan did not converge (record r11).
+the slow corner with the 0.26 ns setup uncertainty, 5% derates and scan
+flip-flops, with ideal clocks at placement and propagated clocks from the
+tree on. Hold at placement is with ideal clocks and is not repaired,
+since the SRAM inputs carry the macro's full hold requirement until the
+early SRAM clock of the tree exists. Global routing of the r11 floorplan
+did not converge (record r11), and DRC counts are not available (n/a)
+before r13.
+
+From r13 on, rows are also given for routing. Global-route and final
+rows are the flow's own timing sessions (global-route parasitics, or the
+extraction of the hand-off stage, in r13 the same extraction in a
+session of its own), and the DRC column counts the
+router's violations. The sign-off row is the sign-off run's own figures:
+worst setup and hold over both modes and all corners, the TNS of the
+failing setup item, and its DRC count.
 
 The table lists the runs in order.
 
@@ -35,6 +44,11 @@ r11   72071d0    placement  -0.360     -2.43     -0.499       n/a       n/a   2,
 r11   72071d0    cts        -0.492     -3.25     +0.030       n/a       n/a   2,215,358     r11_repair_slew.rst
 r12   98339ce    placement  -0.147     -0.29     -0.505       n/a       n/a   2,157,468     r12_lane_coefficients.rst
 r12   98339ce    cts        -0.147     -0.51     +0.029       n/a       n/a   2,196,223     r12_lane_coefficients.rst
+r13   816853f    groute     -0.775     -13.18    +0.031       0         n/a   2,228,139     r13_first_route.rst
+r13   816853f    droute     -0.575     -6.26     +0.000       0         0     2,228,487     r13_first_route.rst
+r14   75a1fbe    groute     -0.457     -3.03     +0.032       0         n/a   2,234,554     r14_product_skew.rst
+r14   75a1fbe    final      -0.438     -2.96     +0.001       0         0     2,234,881     r14_product_skew.rst
+r14   75a1fbe    sign-off   -0.329     -1.735    -0.224       0         0     2,234,881     r14_product_skew.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).

@@ -9,71 +9,96 @@ sequencer holds the bunch counter, the event arming and an AHB-Lite
 register bank. The block is hardened flat in IHP SG13G2 with nine two-port
 512 x 32 SRAMs.
 
-![Placed layout of run r12: three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/placed_small.png)
+![Routed layout of run r14: three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r14_routed.png)
 
 ## Status
 
-The block is not signed off. The RTL, the reference model and the
-testbench are complete and pass, and the flow runs from synthesis through
-the clock tree. Routing, GDS and the full sign-off run have not been made
-yet. Figures below come from run r12 (placement and clock tree, commit
-98339ce) unless the row says otherwise. The run
-records are in `runs/`.
+The block is not signed off. The full flow runs from synthesis to GDS,
+and the full sign-off run in both modes (`make signoff`) ends with
+SIGNOFF FAIL on two checks, slack and electrical, whose items are listed
+in `signoff/pending`. DRC, LVS, routing, antennas, IR drop, power,
+equivalence, gate-level simulation, crossings and every other check
+pass. Figures below come from run r14 (flow of commit 75a1fbe, RTL
+frozen at commit 9496c61) unless the row says otherwise. The run records
+are in `runs/`, and `runs/signoff.csv` holds the figures that the
+sign-off run recorded (written by `signoff run --record`).
+
+The RTL is frozen at commit 9496c61 (specification, section 9), and the
+outline is fixed at 2,437.92 x 1,625.40 um. From freeze on, an RTL change
+needs a reason from a sign-off report, the design review or a failing
+test.
 
 Closed:
 
-- RTL of every unit at full size, `TAPS` = 6 (run r01), one module per file.
-- Reference model, generated cases and the self-checking testbench: 8 runs
-  pass on the RTL, and the own test runs the RTL against the model at 7
-  and 8 taps.
-- `signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants`
-  passes at commit 9496c61: coverage 99.0% of lines and 98.3% of
-  branches, 26 of 30 mutants and 20 of 20 control mutants caught.
-- Floorplan by query (3:2 outline at 52% starting utilization, lane bands,
-  SRAM rows facing their logic, pins by edge), power grid, scan chains
-  stitched by location (9 core chains of 430 to 431 flip-flops, one AHB
-  chain of 82), and the own floorplan check (23 of 23 items, r08).
-- Placed setup within 5% of the period: WNS -0.147 ns against -0.43 ns
-  (r12).
-- The clock tree to the plan: insertion delay 2.26 ns against 2.7 ns,
-  every SRAM clock 0.6 to 0.9 ns ahead of its registers, hold met at the
-  slow and fast corners (r12).
-- Crossings and netlist structure pass on the placed database of r08.
+- RTL of every unit at full size, `TAPS` = 6, one module per file. Reference
+  model, generated cases and the self-checking testbench: 8 runs pass on
+  the RTL, and the own test runs the RTL against the model at 7 and 8 taps.
+- Function in sign-off (r14): bench, coverage 99.0% of lines and 98.3% of
+  branches, mutants 26 of 30 and control mutants 20 of 20, gate-level
+  simulation of the synthesized and final netlists, equivalence and the
+  RTL match.
+- Floorplan by query (3:2 outline at 52.10% starting utilization, lane
+  bands, SRAM rows facing their logic, pins by edge), power grid, scan
+  chains stitched by location, and the own floorplan check (23 of 23).
+- Clock tree to the plan: insertion delay 2.622 ns against 2.7 ns on the
+  extracted final database, every SRAM clock 0.6 to 0.9 ns ahead of its
+  registers, port register skew 0.151 ns (own check, r14). Tap products
+  are clocked 0.3 to 0.6 ns late on purpose (run r14).
+- Routing: global route with no overflow, detailed route with no
+  violation, no antenna net, fill without decap cells, GDS streamed with
+  KLayout with every via and pin label (r14). Sign-off DRC (0 violations)
+  and LVS pass.
+- Static IR drop 0.83% (10.0 mV) at 97.1 mW with the supply fed at
+  modelled TopMetal2 crossings of a 100 um pitch (integration notes,
+  section 4).
+- Own checks on the final database: insertion delay, SRAM clock lead and
+  port skew, scan flush of all 10 chains, and the four-state reset
+  simulation (6 of 6 control outputs known). Each is seen to fail on a bad
+  input (`make check-negative`, specification, section 10).
 
-Open:
+Open (`signoff/pending`):
 
-- Setup after the clock tree: WNS -0.147 ns on 6 tap-product endpoints
-  (r12).
-- Routing: on the r11 floorplan global routing did not converge, since
-  about 1,050 nets crossed the top SRAM row. The coefficient sets now sit
-  in the lanes behind a narrow bus (r12), and global routing of that
-  database has not yet been judged.
-- Global and detailed routing, antenna repair, fill, GDS, `make signoff`
-  and the full sign-off run in both modes.
-- Power, static IR drop at modelled TopMetal2 crossings, DRC, LVS and the
-  hand-off views.
-- The functional ECO.
-- RTL freeze and the locked outline.
+- Setup in functional mode at the slow corner: -0.329 ns on 9 endpoints,
+  TNS -1.735 ns (r14). The register bank's staged-coefficient read word,
+  then the lane 2 clamp alarm and one tap product.
+- Hold in shift mode: -0.224 ns at the slow corner on 2 endpoints, from
+  `scan_in[1]` and `scan_in[2]` to late-clocked tap products (r14).
+- Slew at `A_ADDR[0]` of lane 0 SRAM 0: 0.617 ns against the macro's
+  0.595 ns (r14).
+- The timing ECO stage on the routed database (`make eco`, run r15) is
+  meant to close these three items.
+- The functional ECO revision.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured
-figures. Timing is at the slow corner (1.08 V, 125 C) with 5% derates.
+figures. Timing is sign-off's, at the slow corner (1.08 V, 125 C) with 5%
+derates and extracted parasitics, unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.525 ns, 0.26 ns uncertainty | WNS -0.147 ns placed, -0.147 ns with the tree | r12 |
-| AHB clock | 20 ns, 0.6 ns uncertainty | WNS +8.82 ns with the tree | r12 |
-| Hold, 50 ps uncertainty | 0 ns | +0.029 ns with the tree, slow and fast | r12 |
-| Sample-to-kick latency | at most 9 cycles | 9 cycles | bench, 30641a9 |
-| Throughput | 3 bunches per cycle | 3.0 | bench, 30641a9 |
-| Core-clock insertion delay | at most 2.7 ns | 2.325 ns (own check) | r12 |
-| Outline | 3:2 at 52% starting utilization | 2,437.92 x 1,625.40 um die, 51.99% | r08 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set, not yet routed | r08 |
-| Static IR drop | 2.5% per rail | not yet measured | |
-| SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | r12 |
-| Synthesized cells | about 32,000 planned | 37,697 (buffers and ties aside) | r12 |
-| Placed design area | | 2,157,468 um2 | r12 |
+| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack -0.329 ns (func, slow) | r14 sign-off |
+| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.93 ns in the flow's extracted report | r14 |
+| Hold, 50 ps uncertainty | 0 ns | func +0.024 ns (fast); shift -0.224 ns (slow) | r14 sign-off |
+| Sample-to-kick latency | at most 9 cycles | 9 cycles | r14 sign-off bench |
+| Throughput | 3 bunches per cycle | 3.0 | r14 sign-off bench |
+| Core-clock insertion delay | at most 2.7 ns | 2.622 ns (own check, extracted) | r14 |
+| Outline | 3:2 at 52% starting utilization | 2,437.92 x 1,625.40 um die, 52.10% | r13, locked |
+| Die area (`die_area_um2`) | goal from freeze | 3,962,595 um2 | r14 sign-off |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | r14 sign-off |
+| Static IR drop | 2.5% per rail (1.5% planned) | 0.83% | r14 sign-off |
+| Power | | 97.1 mW on the bench workload | r14 sign-off |
+| DRC, LVS | clean | 0 DRC violations, LVS match | r14 sign-off |
+| SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | r14 |
+| Synthesized cells | about 32,000 planned | 37,697 (buffers and ties aside) | r14 sign-off |
+| Placed cells | | 60,144, utilization 57.7% | r14 sign-off |
+
+The die area at freeze is the locked 3:2 outline: the scan-inserted
+standard cells (663,160 um2) and the nine SRAMs (1,355,851 um2) over
+0.52 give 3,882,713 um2 of core. The nearest whole rows and sites give a
+2,417.76 x 1,602.72 um core (52.10%), and the insets of 10.08 um and
+11.34 um give the 2,437.92 x 1,625.40 um die, 3,962,595 um2
+(specification, section 5.1).
 
 ## Layout of the repository
 
@@ -83,7 +108,7 @@ figures. Timing is at the slow corner (1.08 V, 125 C) with 5% derates.
 | `tb/`, `tests/` | self-checking testbench, generated cases and own tests |
 | `model/` | bit-accurate reference model |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | synthesis, floorplan, power grid, scan and placement stages |
+| `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off stages, and the own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
@@ -103,5 +128,12 @@ signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants
 
 `.ci/run` installs what it needs and runs this command, the own tests (`make check-cases`,
 `make check-taps`), the flow through global placement (`make ci-flow`),
-the floorplan check (`make check-floorplan`) and `signoff run --early` on
-the placed database.
+the floorplan check (`make check-floorplan`), the check of the IR-drop
+feed points (`make check-power-sources`) and `signoff run --early` on
+the placed database. Coverage is part of the command from RTL freeze on.
+
+`make signoff` rebuilds every stage from a clean checkout to GDS and the
+hand-off views, runs `signoff run signoff/bbf.toml` in full, and then the
+own checks (`check-floorplan`, `check-clock`, `check-scan`,
+`check-reset`) on the final database. It takes about two hours on eight
+threads. Stages redo only when their inputs' content changes.
