@@ -92,10 +92,11 @@ class Run:
     # Stream lines
     # ----------------------------------------------------------------
 
-    def cycle(self, samples=None, amp=0, fid=0, event=None, rst=False):
+    def cycle(self, samples=None, amp=0, fid=0, event=None, rst=False, tester_reset=False):
         hold, self.hold = self.hold, 0
         if hold:
             assert samples is None and amp == 0 and not fid and event is None and not rst
+            assert not tester_reset
             assert self.model.state in ("WAIT", "CLEAR")
             assert not any(entry[3] or entry[:3] != (0, 0, 0) for entry in self.model.pipeline)
         assert hold or not self.pending, "untimed access without a hold line"
@@ -104,7 +105,7 @@ class Run:
         for action in self.actions.pop(self.now, []):
             action()
 
-        if samples is None and event is not None and amp:
+        if samples is None and (event is not None or tester_reset) and amp:
             samples = self.explicit_noise(amp)
 
         if samples is not None:
@@ -118,9 +119,15 @@ class Run:
         out = self.model.step(drawn, fid, event is not None, bucket, rst)
         self.lines.append({
             "amp": amp, "samples": samples is not None and drawn, "fid": fid,
-            "event": event, "rst": rst, "hold": hold,
+            "event": event, "rst": rst, "tester_reset": tester_reset, "hold": hold,
             "kicks": out[:3], "valid": out[3], "check": True,
         })
+
+        # A tester reset acts before this line's sample is taken and ends
+        # before the next edge, so the clear starts at that edge.
+        if tester_reset:
+            self.model.reset()
+            self.model.start_clear()
         return out
 
     def explicit_noise(self, amp):
@@ -541,6 +548,23 @@ def events(run):
     run.read(DETECT_COUNT, mode="timed")
     run.cycles(60, amp=10)
 
+    # An event for bunch 1 armed in WAIT meets the second sample of the first turn
+    run.write(COMMAND, 2, mode="timed")
+    run.cycles(60, amp=5)
+    run.poll(STATUS, 0x7, 0x5)
+    run.write(THRESHOLD, 60)
+    run.write(ARM_TURNS, 2)
+    run.sync()
+    run.cycle(event=4)
+    run.cycles(20)
+    run.start()
+    run.cycle(samples=(0, 300, 0))
+    run.cycles(20, amp=5)
+    run.read(DETECT_COUNT, mode="timed")
+    run.cycles(60, amp=5)
+    run.read(ARM_STATUS, mode="timed")
+    run.cycles(60, amp=5)
+
 
 # Thresholds whose highest bit runs from 0 to 9, so that both parities meet every shift.
 SWEEP_THRESHOLDS = (1, 3, 5, 13, 22, 45, 100, 200, 300, 512)
@@ -779,6 +803,30 @@ def corereset(run):
     run.cycles(BUNCHES - 1, amp=10)
     run.cycles(10, amp=10)
 
+    # Tester reset with the core clock held, while fiducial errors and clamp
+    # alarms are on their way to STICKY
+    run.write(COMMAND, 2, mode="timed")
+    run.cycles(60, amp=10)
+    run.poll(STATUS, 0x7, 0x5)
+    for lane in range(3):
+        run.write(coef_staged(lane, 0), 16000)
+    run.write(COMMAND, 1)
+    run.write(gain(31), 0xFFFF)
+    run.write(CLAMP_LIMIT, 1)
+    run.sync()
+    run.start()
+    for position in range(1, 100):
+        run.cycle(samples=(400, -400, 400), fid=1, tester_reset=position == 99)
+        if position == 20:
+            record = run.read(STICKY, mode="timed")
+    assert record["expect"] == 0x39
+    run.cycles(20)
+    run.poll(STATUS, 0x7, 0x5)
+    for addr in (STICKY, CLAMP_LIMIT, TURN_COUNT):
+        run.read(addr)
+    run.sync()
+    run.cycles(10)
+
 
 # --------------------------------------------------------------------
 # Merging the two landing variants
@@ -790,7 +838,7 @@ def merge(early, late):
     assert not early.actions and not late.actions, "access lands after the end"
     uncertain = 0
     for first, second in zip(early.lines, late.lines):
-        for key in ("amp", "samples", "fid", "event", "rst", "hold"):
+        for key in ("amp", "samples", "fid", "event", "rst", "tester_reset", "hold"):
             assert first[key] == second[key]
         if (first["kicks"], first["valid"]) != (second["kicks"], second["valid"]):
             first["check"] = False
@@ -816,19 +864,20 @@ def finish_lines(run):
 
 # Stream word: kicks [35:0], check 36, valid 37, fiducial 38, reset 39, event 40,
 # explicit 41, noise bits [45:42], hold tag [53:46], repeats [62:54], end 63.
-# An explicit line is followed by a word with the samples [29:0] and bucket [40:30].
+# An explicit line is followed by a word with the samples [29:0], bucket [40:30]
+# and tester reset 41.
 def encode_line(line, repeat):
     kicks = line["kicks"]
     word = (kicks[0] & 0xFFF) | (kicks[1] & 0xFFF) << 12 | (kicks[2] & 0xFFF) << 24
     word |= int(line["check"]) << 36 | int(line["valid"]) << 37
     word |= line["fid"] << 38 | int(line["rst"]) << 39 | int(line["event"] is not None) << 40
-    explicit = bool(line["samples"]) or line["event"] is not None
+    explicit = bool(line["samples"]) or line["event"] is not None or line["tester_reset"]
     word |= int(explicit) << 41 | line["amp"] << 42 | line["hold"] << 46 | repeat << 54
     words = [word]
     if explicit:
         samples = line["samples"] or (0, 0, 0)
         extra = samples[0] | samples[1] << 10 | samples[2] << 20
-        extra |= (line["event"] or 0) << 30
+        extra |= (line["event"] or 0) << 30 | int(line["tester_reset"]) << 41
         words.append(extra)
     return words
 
@@ -857,6 +906,7 @@ def write_run(folder, name, run):
         repeat = 0
         while (position + repeat + 1 < len(lines) and repeat < MAX_REPEAT
                and not line["hold"] and not line["samples"] and line["event"] is None
+               and not line["tester_reset"]
                and lines[position + repeat + 1] == line):
             repeat += 1
         stream += [f"{word:x}" for word in encode_line(line, repeat)]
