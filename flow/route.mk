@@ -15,10 +15,11 @@ EMPTY_CELLS := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_ed
 
 export RCX_RULES HANDOFF
 
-.PHONY: global-route route final gds handoff signoff
+.PHONY: global-route route eco final gds handoff signoff
 
 global-route: $(BUILD)/5_1_grt.odb
 route:        $(BUILD)/5_2_route.odb
+eco:          $(BUILD)/5_3_eco.odb
 final:        $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
 
@@ -40,13 +41,22 @@ $(SIGNATURES)/5_2_route: FORCE | $(BUILD)/5_1_grt.odb
 $(BUILD)/5_2_route.odb: $(SIGNATURES)/5_2_route
 	$(OPENROAD) -no_init -no_splash -exit flow/scripts/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# Timing repair on the extracted routed database, in two sessions since
+# extraction alters the wires
+$(SIGNATURES)/5_3_eco: FORCE | $(BUILD)/5_2_route.odb
+	$(call signature,$(BUILD)/5_2_route.odb flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl flow/scripts/report.tcl $(RCX_RULES) $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS))
+
+$(BUILD)/5_3_eco.odb: $(SIGNATURES)/5_3_eco
+	$(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log
+	$(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_timing.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
 # ====================================================================
 # Final views
 # ====================================================================
 
 # Fill, database, DEF and netlist
-$(SIGNATURES)/6_final: FORCE | $(BUILD)/5_2_route.odb
-	$(call signature,$(BUILD)/5_2_route.odb flow/scripts/final.tcl $(OPENROAD_FILES),)
+$(SIGNATURES)/6_final: FORCE | $(BUILD)/5_3_eco.odb
+	$(call signature,$(BUILD)/5_3_eco.odb flow/scripts/final.tcl $(OPENROAD_FILES),)
 
 $(BUILD)/6_final.odb: $(SIGNATURES)/6_final
 	$(OPENROAD) -no_init -no_splash -exit flow/scripts/final.tcl 2>&1 | tee $(LOGS)/6_final.log

@@ -56,6 +56,7 @@ set slew_margin_pct   20
 set cap_margin_pct    20
 set max_wire_um       800
 set repair_slew_ns    0.6
+set repair_fanout     8
 set tie_bin_um        25
 
 # ====================================================================

@@ -365,6 +365,7 @@ estimate_parasitics -placement
 # Slew and load on the enables of the moved clock gates
 # Same repair slew limit as at placement
 set_max_transition $repair_slew_ns [current_design]
+set_max_fanout $repair_fanout [current_design]
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
     -max_wire_length $max_wire_um -match_cell_footprint
 

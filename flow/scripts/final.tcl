@@ -3,7 +3,7 @@
 # ====================================================================
 
 set build $::env(BUILD)
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 # ====================================================================

@@ -38,6 +38,7 @@ global_route -congestion_report_file $::env(REPORTS)/5_1_grt_congestion.rpt \
 # Long nets read up to 1 ns slower on their global routes than on the
 # placement estimate, so slew, setup and hold are repaired again here.
 set_max_transition $repair_slew_ns [current_design]
+set_max_fanout $repair_fanout [current_design]
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
     -max_wire_length $max_wire_um -match_cell_footprint

@@ -90,6 +90,7 @@ buffer_ports
 # long wires at the end of the tap products and adders. A tighter limit
 # for repair alone makes it buffer those nets. The SDC keeps Liberty's.
 set_max_transition $repair_slew_ns [current_design]
+set_max_fanout $repair_fanout [current_design]
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
     -max_wire_length $max_wire_um -match_cell_footprint
 
