@@ -304,8 +304,8 @@ value above 2.7 ns stops the check with an error.
 10.2 Results
 ------------
 
-The checks were run on the databases in the table below. The final
-database did not exist yet. A stand-in was made from the globally routed
+The checks were first run on the databases in the table below, before
+any final database existed. The stand-in was made from the globally routed
 database by the filler step of the final stage, with slow-corner
 parasitics written from the placement estimate. It holds the 142 antenna
 diodes of global routing, 142,564 fill cells and the tie cells, clock
@@ -352,5 +352,9 @@ Missing        no database, for each of the three checks     ``scan_flush: no da
                                                              and ``clock_targets: no database ...`` in the tool's error line
 =============  ============================================  ==========================================================================
 
-The final database and the extracted parasitics of the hand-off stage
-have not been checked yet, since neither exists.
+The sign-off target ran all three checks on the final database of run
+r14, the clock check with the extracted slow-corner parasitics of the
+hand-off stage. The clock check passed 2 of 2 items (insertion delay
+2.622 ns, every SRAM clock lead within 0.6 to 0.9 ns, port register skew
+0.151 ns), the scan check 10 of 10 chains and the reset check 6 of 6
+outputs. The negative run was not repeated on that database.
