@@ -352,6 +352,12 @@ Missing        no database, for each of the three checks     ``scan_flush: no da
                                                              and ``clock_targets: no database ...`` in the tool's error line
 =============  ============================================  ==========================================================================
 
+The check of the IR-drop feed points (``make check-power-sources``) was
+seen to fail by hand once, on a copy of the committed feed points with
+one point moved by 0.01 um, with ``Files signoff/bbf.power.toml and
+build/bbf/bbf.power.toml differ``. It fails when the floorplan database
+or the generator cannot run.
+
 The sign-off target ran all three checks on the final database of run
 r14, the clock check with the extracted slow-corner parasitics of the
 hand-off stage. The clock check passed 2 of 2 items (insertion delay
