@@ -79,7 +79,7 @@ that covers it.
      - The block could take the whole IR-drop limit, leaving the chip nothing
      - medium
      - The block plans 1.5% with sources at modelled TopMetal2 crossings, and 1.0% is left to the chip
-     - Sign-off ``ir`` with those sources and the figure in the integration notes (open, see the README)
+     - Sign-off ``ir`` with 1,024 feed points a net at a modelled 100 um TopMetal2 pitch: 0.83% (10.0 mV) at 97.1 mW in runs r14 and r15, within the 1.5% planned
    * - R10
      - The SRAM inputs ask 0.5 to 1.0 ns of hold at the slow corner, against about 0.33 ns of clock-to-output
      - medium

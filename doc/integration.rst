@@ -46,6 +46,12 @@ three copies stay aligned when the chip balances the three clock pins
 against each other. Port budgets count from the mean clock arrival at the
 port registers.
 
+The hand-off constraints count the port budgets from the mean clock
+arrival at the port registers, which the sign-off tool's ``sdc.tcl``
+measures on the loaded layout. A chip flow without that file must set
+the arrival itself. In run r15 the mean arrival at the slow corner was
+1.914 ns for ``clk`` and 0.722 ns for ``hclk``.
+
 ``hclk`` is asynchronous to ``clk``. ``hresetn`` must be released in step
 with ``hclk``, as AHB-Lite requires, and its release is timed against an
 8 ns input budget. ``rst_n`` is asynchronous and is synchronized inside
@@ -76,7 +82,9 @@ Feed points                  64 TopMetal1 straps x 16 crossings on each net
 
 The feed points are generated from the floorplan (``make power-sources``)
 into the sign-off configuration, and ``make check-power-sources``
-confirms that they match the current straps.
+confirms that they match the current straps. With these feed points the
+sign-off run of r15 read a static drop of 0.83% (10.0 mV) at 97.1 mW on
+the bench's workload, within the block's planned 1.5%.
 
 5. Test
 =======

@@ -363,4 +363,6 @@ r14, the clock check with the extracted slow-corner parasitics of the
 hand-off stage. The clock check passed 2 of 2 items (insertion delay
 2.622 ns, every SRAM clock lead within 0.6 to 0.9 ns, port register skew
 0.151 ns), the scan check 10 of 10 chains and the reset check 6 of 6
-outputs. The negative run was not repeated on that database.
+outputs. The negative run was not repeated on that database. On the final
+database of run r15 the same checks passed with an insertion delay of
+2.622 ns and a port register skew of 0.152 ns.

@@ -49,6 +49,8 @@ r13   816853f    droute     -0.575     -6.26     +0.000       0         0     2,
 r14   75a1fbe    groute     -0.457     -3.03     +0.032       0         n/a   2,234,554     r14_product_skew.rst
 r14   75a1fbe    final      -0.438     -2.96     +0.001       0         0     2,234,881     r14_product_skew.rst
 r14   75a1fbe    sign-off   -0.329     -1.735    -0.224       0         0     2,234,881     r14_product_skew.rst
+r15   c0bf95c    final      -0.092     -0.21     +0.031       0         0     2,235,400     r15_timing_eco.rst
+r15   c0bf95c    sign-off   +0.019     0         +0.040       0         0     2,235,400     r15_timing_eco.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).

@@ -4,16 +4,16 @@ bbf,bench_cycles,3728
 bbf,bench_latency_cycles,9
 bbf,bench_window_end_ns,31774.1
 bbf,bench_window_start_ns,13340.9
-bbf,cell_area_um2,879030
+bbf,cell_area_um2,879549
 bbf,core_area_um2,3.87499e+06
 bbf,die_area_um2,3.9626e+06
 bbf,excepted_endpoints,3088
 bbf,exceptions,13
-bbf,hold_slack_ns,-0.223783
+bbf,hold_slack_ns,0.039984
 bbf,max_delays_ns,8.5
 bbf,period_ns,8.525
-bbf,power_mw,97.1368
-bbf,setup_slack_ns,-0.328569
+bbf,power_mw,97.1444
+bbf,setup_slack_ns,0.019431
 bbf,synth_cells,44918
 bbf,timed_endpoints,19400
-bbf,wire_length_um,4.73906e+06
+bbf,wire_length_um,4.74074e+06
