@@ -165,7 +165,8 @@ Starting utilization                   51.99%              52.10%
 =====================================  ==================  ==================
 
 The die area is 2,437.92 x 1,625.40 um = 3,962,595 um2 (``die_area_um2``),
-and it is a sign-off goal of the block from freeze on.
+and it is a goal of the specification's limits from freeze on, at most
+3,962,596 um2.
 
 5.2 Lane bands
 --------------

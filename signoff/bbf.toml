@@ -75,12 +75,3 @@ reason = "NONSEQ and SEQ transfers are treated alike, and IDLE and BUSY alike, s
 what   = "unread_input"
 names  = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no register has a writable bit above bit 15"
-
-# ====================================================================
-# Outline
-# ====================================================================
-# Fixed at RTL freeze: a 3:2 die whose core the frozen scan netlist and
-# the nine SRAMs fill to 52%
-[[goal]]
-figure = "die_area_um2"
-max    = 3962596

@@ -89,7 +89,7 @@ unless the row says otherwise.
 | Throughput | 3 bunches per cycle | 3.0 | r15 sign-off bench |
 | Core-clock insertion delay | at most 2.7 ns | 2.622 ns (own check, extracted) | r15 |
 | Outline | 3:2 at 52% starting utilization | 2,437.92 x 1,625.40 um die, 52.10% | locked at freeze |
-| Die area (`die_area_um2`) | goal from freeze | 3,962,595 um2 | r15 sign-off |
+| Die area (`die_area_um2`) | at most 3,962,596 um2 (locked at freeze) | 3,962,595 um2 | r15 sign-off |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | r15 sign-off |
 | Static IR drop | 2.5% per rail (1.5% planned) | 0.83% | r15 sign-off |
 | Power | | 97.1 mW on the bench workload | r15 sign-off |
