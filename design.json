@@ -58,6 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=inject",
+      "+test=gains +hclk_locked",
       "+test=commit",
       "+test=resync",
       "+test=events",

@@ -13,7 +13,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from bbf_model import (ARM_STATUS, ARM_TURNS, BLANK_TURNS, BUNCHES, CLAMP_LIMIT,
-                       COMMAND, CONTROL, DETECT_COUNT, HISTORY, OKAY, STATUS, STICKY,
+                       COMMAND, CONTROL, DETECT_COUNT, HISTORY, LATENCY, OKAY, STATUS, STICKY,
                        THRESHOLD, TURN_COUNT, Bbf, coef_active, coef_staged, gain, msb)
 
 # --------------------------------------------------------------------
@@ -363,6 +363,60 @@ def inject(run):
             alarms = run.ops[before]["expect"] & 0x38
             assert alarms == reads[turn], f"clamp alarms {alarms:#x} in turn {turn}"
     run.cycles(20)
+
+
+# With the bus clock locked to the core clock (+hclk_locked), a write that
+# the bus master starts at line n takes effect for the bunches from line
+# n + LOCKED_CROSSING on. The interface specification (section 5.4) leaves
+# the crossing time free, so this figure was read from a simulation of the
+# RTL, and a change to the handshake stages will move it.
+LOCKED_CROSSING = 4
+
+
+def gains(run):
+    landings = gain_writes(run)
+
+    # A write that took effect one bunch early or late must change a kick
+    for shift in (-1, 1):
+        shadow = Run(run.taps, run.seed, run.late)
+        gain_writes(shadow, shift)
+        for line in landings:
+            span = range(line, line + LATENCY + 2)
+            assert any(shadow.lines[n]["kicks"] != run.lines[n]["kicks"] for n in span), \
+                f"the gain write landing at line {line} changes no kick when moved {shift:+d}"
+
+
+def gain_writes(run, shift=0):
+    # Three bunches of lane 0 are injected together and climb the schedule
+    # as one. In every turn the entry that they read is rewritten, to take
+    # effect between the first and second of them.
+    old = [run.rng.randint(3000, 6000) for _ in range(32)]
+    new = [value + run.rng.randint(3000, 6000) for value in old]
+    coefs = [[8000, 1500, -1000, 500, -300, 200, -100, 50][:run.taps] for _ in range(3)]
+    cluster = (200, 201, 202)
+    samples = [(3 * index, 300) for index in cluster]
+
+    run.boot()
+    run.configure(threshold=200, arm=1, blank=0, limit=0, coefs=coefs, gains=old)
+    run.start()
+    run.cycles(BUNCHES - 1, amp=5)
+    play_turn(run, samples=samples)
+    play_turn(run, samples=samples, events=[(index - 1, 3 * index) for index in cluster])
+    assert all(run.model.slots[0][index].step == 0 for index in cluster)
+
+    landings = []
+    for step in range(32):
+        start = cluster[1] - LOCKED_CROSSING
+
+        def write_gain(step=step):
+            landing = run.now + LOCKED_CROSSING + shift
+            run.write(gain(step), new[step], mode="timed", land=(landing, landing))
+            landings.append(landing)
+
+        play_turn(run, samples=samples, writes=[(start - 1, write_gain)])
+    assert all(run.model.slots[0][index].step == 31 for index in cluster)
+    run.cycles(20, amp=5)
+    return landings
 
 
 def commit(run):
@@ -925,6 +979,7 @@ TAP_SCENARIOS = ("workload", "bus")
 SCENARIOS = {
     "workload":  (workload, 11),
     "inject":    (inject, 23),
+    "gains":     (gains, 29),
     "commit":    (commit, 37),
     "resync":    (resync, 41),
     "events":    (events, 53),
