@@ -16,6 +16,11 @@ bank's wide groups in a select cycle ahead of the access.
 .. image:: img/r10_placed.png
    :width: 600
 
+The picture first filed with this record was a copy of the r08 picture.
+The one above was rebuilt from commit 58b6a43 at that commit's default
+of 4 threads (``make build/bbf/reports/3_place.png``), and its placement
+gave the same slack and area as below.
+
 2. Result
 =========
 

@@ -16,6 +16,11 @@ placement and tree repair held to a 0.6 ns slew.
 .. image:: img/r11_placed.png
    :width: 600
 
+The picture first filed with this record was a copy of the r08 picture.
+The one above was rebuilt from commit 72071d0 at that commit's default
+of 4 threads (``make build/bbf/reports/3_place.png``), and its placement
+gave the same slack and area as below.
+
 2. Result
 =========
 

@@ -18,6 +18,11 @@ each band.
 .. image:: img/r12_placed.png
    :width: 600
 
+The picture first filed with this record was a copy of the r08 picture.
+The one above was rebuilt from commit 98339ce at that commit's default
+of 4 threads (``make build/bbf/reports/3_place.png``), and its placement
+gave the same slack and area as below.
+
 2. Result
 =========
 
