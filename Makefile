@@ -145,3 +145,4 @@ check-taps:
 include flow/cts.mk
 include flow/route.mk
 include flow/checks.mk
+include flow/eco.mk

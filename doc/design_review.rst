@@ -105,3 +105,108 @@ that covers it.
      - medium
      - A detection during blanking disarms and rescales. The base revision only leaves the countdown and step to the blanking rule
      - ``test=inject``: detection during blanking, arming status, zero kick, kicks resume after the first countdown
+
+3. ECO review
+=============
+
+3.1 Scope
+---------
+
+The ECO revision (``bbf_eco``) restarts the blanking of a bunch that is
+re-injected while it blanks (design specification, section 8, and
+interface specification, section 3.4). It was reviewed after its RTL
+patch and the first draft of the gate-patch script had been written, and
+before the ECO was applied to the routed database. The review read the
+requirements, the plan, both specifications, the slot-state update and
+its lane, the RTL and bench patches and the gate-patch script. The cases
+below were worked cycle by cycle through the patched RTL. A sample at the
+port in cycle t has its slot state read at E0, its slot update in cycle
+t + 9 and its SRAM 2 write at E10, and the same bunch is read again at
+t + 432.
+
+The review also ran some checks of its own. The slot-state rule of both
+revisions and the planned gates were compared at all 33.5 million
+combinations of countdown, step, flag, clamp and blanking length, and the
+gates gave the patched rule at each one. ``test=reinject`` and
+``test=inject`` passed on the patched RTL with cases from the patched
+generator, and ``test=reinject`` failed on the base RTL with 174 kick
+errors. Because the routed base database was not yet built, the
+gate-patch script was run on the placed one. It found 42 changed
+registers and planned 42 gates. In a gate-level simulation without
+delays, the placed netlist with those gates passed ``test=reinject``,
+``test=inject`` and ``test=resync``, and the unpatched netlist failed
+``test=reinject`` with 174 kick errors. The patch on the routed database,
+its timing, the equivalence check and the sign-off of the ECO revision
+were not run.
+
+3.2 Findings
+------------
+
+The table lists each case worked, with its outcome and the test or run
+that covers it. Bunch names refer to the cases of ``test=reinject`` in
+the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Case worked
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - E1
+     - Re-injection at countdown 1, the last blanking turn. In cycle t + 9 the slot update sees ``flag[8]`` = 1, ``countdown[8]`` = 1 and ``step[8]`` = 0
+     - none
+     - Holds. The base writes countdown 0, and the ECO writes ``BLANK_TURNS`` and step 0, so the kick stays zero for ``BLANK_TURNS`` more turns. The gate patch writes the same word, because ``flag[8]`` selects ``BLANK_TURNS`` on the nine countdown bits and forces the five step bits to 0
+     - ``test=reinject``, bunch ``last``
+   * - E2
+     - Re-injection in the first blanking turn, with the countdown read as ``BLANK_TURNS``
+     - none
+     - Holds. The ECO writes ``BLANK_TURNS`` again instead of ``BLANK_TURNS`` - 1, so the blanking ends one turn later than in the base. With ``BLANK_TURNS`` = 1 this turn is also the last one (E1), and with 0 no bunch blanks and both revisions agree
+     - ``test=reinject``, bunches ``first`` and ``short`` (``BLANK_TURNS`` = 1)
+   * - E3
+     - Re-injection in mid-blanking, once and twice
+     - none
+     - Holds. Each restart reloads the full length
+     - ``test=reinject``, bunches ``middle`` and ``again``
+   * - E4
+     - Detection of a bunch whose previous write-back to SRAM 2 is recent, a read-modify-write of one word
+     - none
+     - Holds without forwarding. The write of turn n lands at E10 and the read of turn n + 1 comes 422 cycles later. The ECO changes only the written value, not the write enable or its timing
+     - ``test=reinject`` reads each re-injected bunch one turn after its write-back. A read and a write of one address in one cycle cannot occur in RUN, so no run targets it
+   * - E5
+     - Injection of a bunch whose step is held by the clamp
+     - none
+     - Holds. Such a bunch has countdown 0, so the detection takes the first row of the slot-state table in both revisions. A blanking bunch never clamps, because its kick is masked
+     - ``test=reinject``, bunch ``clamp`` (held at step 2, injected, then re-injected at countdown 3)
+   * - E6
+     - Re-injection at step 31
+     - none
+     - A bunch at step 31 has countdown 0, so the detection is a first injection in both revisions. Only a detection loads the countdown, and it also clears the step, so a bunch with a nonzero countdown always has step 0. The step reset of the ECO therefore writes the value that the base writes already, and only the countdown restart is visible at the ports. The five step gates of each lane stay, because the patched RTL and the equivalence check ask for them
+     - ``test=reinject``, bunch ``top`` (injected, climbed to step 31, injected again with no kick changed against the base), and the equivalence check of the ECO revision for the step bits
+   * - E7
+     - Resynchronization while a bunch blanks
+     - none
+     - Holds. The flush drops ``valid[1]`` to ``valid[8]`` and the pending SRAM 2 write, and the clear writes 0x007C0000 to each word, so both revisions restart from countdown 0 and step 31. The ECO touches neither the flush nor the write enable nor the clear
+     - Not covered by a bench run, since no run resynchronizes during blanking. The equivalence check covers the gate patch
+   * - E8
+     - Clamp count and alarm at a restart
+     - none
+     - Holds. The detection turn and the blanking turns are masked, so ``clamp`` is 0, the count is written as 0 and no alarm is raised in either revision. The restart only delays the next count. The clamp-count and alarm registers are not among the changed registers, so the gate patch leaves them alone
+     - The equivalence check of the ECO revision. The alarm at a restart is not covered, because ``test=reinject`` runs with ``CLAMP_LIMIT`` = 0
+   * - E9
+     - New flip-flop or scan change
+     - none
+     - None is needed. ``flag[8]``, ``countdown[8]``, ``step[8]`` and ``BLANK_TURNS`` are registered already. The patch is 14 gates a lane (nine ``sg13g2_mux2_1`` and five ``sg13g2_nor2b_1``) in front of ``write_word[31:18]``, 42 in all, and chains, clock tree and flip-flops stay as they are. ``flag[8]`` grows from 3 to 17 loads and is buffered by the repair that follows the patch
+     - The equivalence, ``frozen`` and ``goals`` checks of the ECO revision
+   * - E10
+     - Bench cases of the ECO revision. The first patched copy took the base's case files, so it had no ``reinject`` files, and its ``inject`` case expected the base rule for bucket 361, which is re-injected at countdown 1
+     - high
+     - The ECO RTL failed that ``inject`` case with 6 kick errors on lane 1, and the bench reported the ``reinject`` case files as missing. Fixed: the patched generator now writes the copy's cases when the copy is made, and the cases that differ from the base are listed
+     - The bench check of the ECO revision, and ``check-eco-base``, which requires the ``reinject`` case to fail on the base RTL on kicks alone
+   * - E11
+     - Tie-high cells in the simulation of the gate-patch script
+     - low
+     - A Liberty function of constant 1 is simulated as one pattern set instead of all. No logic gate reads a tie-high in the present netlists (only flip-flop and SRAM pins do), so the changed registers were found correctly. Fixed: a constant 1 is now the all-ones word, and the script plans the same 42 gates
+     - The equivalence check of the ECO revision, which would reject a patch built on a wrong word

@@ -7,7 +7,6 @@ STREAM_TECH := $(PLATFORM)/sg13g2.lyt
 STREAM_MAP  := $(PLATFORM)/sg13g2.map
 RCX_RULES   := $(PLATFORM)/IHP_rcx_patterns.rules
 KIT_GDS     := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/gds/sg13g2_stdcell.gds sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds)
-HANDOFF     := $(BUILD)/handoff
 CORNERS     := slow fast
 
 # The SRAM's bit-cell array holds cells that carry no shapes of their own
@@ -15,7 +14,7 @@ EMPTY_CELLS := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_ed
 
 export RCX_RULES HANDOFF
 
-.PHONY: global-route route eco final gds handoff signoff
+.PHONY: global-route route eco final gds handoff signoff signoff-base
 
 global-route: $(BUILD)/5_1_grt.odb
 route:        $(BUILD)/5_2_route.odb
@@ -77,51 +76,91 @@ $(BUILD)/6_final.gds: $(SIGNATURES)/6_final_gds
 # Hand-off views
 # ====================================================================
 
-handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
-         $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
-         $(addprefix $(HANDOFF)/,$(notdir $(SDC_FILES)))
+# The rules below build the views of one revision, named after it. The
+# base revision's are the default, and the ECO revision's are made by a
+# second make with the VIEW variables set.
+VIEW        ?= $(DESIGN)
+VIEW_BUILD  ?= $(BUILD)
+VIEW_STAGE  ?= 6_final
+VIEW_DB      = $(VIEW_BUILD)/$(VIEW_STAGE).odb
+HANDOFF      = $(VIEW_BUILD)/handoff
+VIEW_SIGS    = $(VIEW_BUILD)/signatures
+VIEW_LOGS    = $(VIEW_BUILD)/logs
+VIEW_ENV     = BUILD=$(VIEW_BUILD) REPORTS=$(VIEW_BUILD)/reports HANDOFF=$(HANDOFF) \
+               FINAL_DB=$(VIEW_DB) VIEW=$(VIEW) STAGE=$(VIEW_STAGE)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
 
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.gds
+.PHONY: handoff-views
+
+handoff: handoff-views
+	$(MAKE) handoff-views VIEW=$(DESIGN)_eco VIEW_BUILD=$(ECO_BUILD) VIEW_STAGE=7_final
+
+handoff-views: $(HANDOFF)/$(VIEW).gds $(HANDOFF)/$(VIEW).v $(HANDOFF)/$(VIEW)_pg.v $(HANDOFF)/$(VIEW).lef \
+               $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW)_$(corner).lib) \
+               $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(VIEW)_$(mode).sdc)
+
+$(HANDOFF)/$(VIEW).gds: $(VIEW_BUILD)/$(VIEW_STAGE).gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/6_final.v
+$(HANDOFF)/$(VIEW).v: $(VIEW_BUILD)/$(VIEW_STAGE).v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Abstract, netlist with supply pins, parasitics of each corner and the
+# extracted timing report
+$(VIEW_SIGS)/handoff: FORCE | $(VIEW_DB)
+	$(call signature,$(VIEW_DB) flow/scripts/handoff.tcl flow/scripts/report.tcl $(RCX_RULES) $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS) VIEW=$(VIEW))
 
-# Abstract, parasitics of each corner and the extracted timing report
-$(SIGNATURES)/handoff: FORCE | $(BUILD)/6_final.odb
-	$(call signature,$(BUILD)/6_final.odb flow/scripts/handoff.tcl flow/scripts/report.tcl $(RCX_RULES) $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS))
+$(HANDOFF)/$(VIEW).lef: $(VIEW_SIGS)/handoff
+	mkdir -p $(@D) $(VIEW_LOGS)
+	$(VIEW_ENV) $(OPENROAD) -no_init -no_splash -exit flow/scripts/handoff.tcl 2>&1 | tee $(VIEW_LOGS)/handoff.log
 
-$(HANDOFF)/$(DESIGN).lef: $(SIGNATURES)/handoff
-	mkdir -p $(@D)
-	$(OPENROAD) -no_init -no_splash -exit flow/scripts/handoff.tcl 2>&1 | tee $(LOGS)/handoff.log
-
-$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef): $(HANDOFF)/$(DESIGN).lef
+$(HANDOFF)/$(VIEW)_pg.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW)_$(corner).spef): $(HANDOFF)/$(VIEW).lef
 	test -s $@
 
 # Liberty views, one session a corner, since a session that holds both
 # corners gives the fast view the slow clock-to-output
-$(SIGNATURES)/timing_model_%: FORCE | $(HANDOFF)/$(DESIGN)_%.spef
-	$(call signature,$(HANDOFF)/$(DESIGN)_$*.spef flow/scripts/timing_model.tcl $(SETTINGS) $(SDC_FILES),CORNER=$*)
+$(VIEW_SIGS)/timing_model_%: FORCE | $(HANDOFF)/$(VIEW)_%.spef
+	$(call signature,$(HANDOFF)/$(VIEW)_$*.spef flow/scripts/timing_model.tcl $(SETTINGS) $(SDC_FILES),CORNER=$* VIEW=$(VIEW))
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(SIGNATURES)/timing_model_%
-	CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/timing_model.tcl \
-	    2>&1 | tee $(LOGS)/timing_model_$*.log
+$(HANDOFF)/$(VIEW)_%.lib: $(VIEW_SIGS)/timing_model_%
+	CORNER=$* $(VIEW_ENV) $(OPENROAD) -no_init -no_splash -exit flow/scripts/timing_model.tcl \
+	    2>&1 | tee $(VIEW_LOGS)/timing_model_$*.log
+
+# Mode SDC with the measured clock arrivals, which loads without the
+# sign-off tool's helper, and its port slacks against the project's SDC
+$(VIEW_SIGS)/handoff_sdc_%: FORCE | $(HANDOFF)/$(VIEW).lef
+	$(call signature,$(VIEW_DB) $(HANDOFF)/$(VIEW)_slow.spef $(HANDOFF)/$(VIEW)_fast.spef constraints/bbf_$*.sdc constraints/bbf_common.sdc flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl $(OPENROAD_FILES),MODE=$* VIEW=$(VIEW))
+
+$(HANDOFF)/$(VIEW)_%.sdc: $(VIEW_SIGS)/handoff_sdc_%
+	$(VIEW_ENV) SPEF_PREFIX=$(HANDOFF)/$(VIEW) SDC_IN=constraints/bbf_$*.sdc SDC_OUT=$@.new \
+	    $(OPENROAD) -no_init -no_splash -exit flow/scripts/handoff_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/handoff_sdc_$*.log
+	$(VIEW_ENV) SPEF_PREFIX=$(HANDOFF)/$(VIEW) SDC_READ=constraints/bbf_$*.sdc ROLE=reference \
+	    SLACK_FILE=$(VIEW_BUILD)/reports/handoff_sdc_$*.slacks \
+	    $(OPENROAD) -no_init -no_splash -exit flow/scripts/handoff_sdc_check.tcl 2>&1 | tee $(VIEW_LOGS)/handoff_sdc_check_$*.log
+	$(VIEW_ENV) SPEF_PREFIX=$(HANDOFF)/$(VIEW) SDC_READ=$@.new ROLE=handoff \
+	    SLACK_FILE=$(VIEW_BUILD)/reports/handoff_sdc_$*.slacks CHECK_REPORT=$(VIEW_BUILD)/reports/handoff_sdc_$*.txt \
+	    $(OPENROAD) -no_init -no_splash -exit flow/scripts/handoff_sdc_check.tcl 2>&1 | tee -a $(VIEW_LOGS)/handoff_sdc_check_$*.log
+	mv $@.new $@
 
 # ====================================================================
 # Sign-off
 # ====================================================================
 
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. The base
+# revision is signed off first, then the ECO revision made from it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v handoff
+signoff:
+	failed=0; \
+	$(MAKE) signoff-base || failed=1; \
+	$(MAKE) signoff-eco || failed=1; \
+	exit $$failed
+
+signoff-base: $(BUILD)/6_final.gds $(BUILD)/1_synth.v handoff
 	failed=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(notdir $(BUILD)) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) check-floorplan || failed=1; \

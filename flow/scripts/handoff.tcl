@@ -2,9 +2,9 @@
 # handoff.tcl : abstract, extracted parasitics and final timing
 # ====================================================================
 
-set build   $::env(BUILD)
 set handoff $::env(HANDOFF)
-read_db $build/6_final.odb
+set view    [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "bbf"}]
+read_db [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$::env(BUILD)/6_final.odb"}]
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source $flow_root/scripts/report.tcl
 set ::clock_tree_built 1
@@ -14,7 +14,10 @@ read_sdc $::env(SDC_FUNC)
 # Abstract
 # ====================================================================
 
-write_abstract_lef -bloat_occupied_layers $handoff/bbf.lef
+write_abstract_lef -bloat_occupied_layers $handoff/$view.lef
+
+# Netlist with supply pins for the chip's LVS
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff/${view}_pg.v
 
 # ====================================================================
 # Parasitics
@@ -26,9 +29,9 @@ write_abstract_lef -bloat_occupied_layers $handoff/bbf.lef
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-dict for {corner scale} $rc_scale {
+dict for {corner scale} [dict merge $rc_scale {typ 1.0}] {
     adjust_rc -cc_factor $scale -gndc_factor $scale
-    write_spef $handoff/bbf_$corner.spef
+    write_spef $handoff/${view}_$corner.spef
 }
 
 # ====================================================================
@@ -36,6 +39,6 @@ dict for {corner scale} $rc_scale {
 # ====================================================================
 
 dict for {corner scale} $rc_scale {
-    read_spef -corner $corner $handoff/bbf_$corner.spef
+    read_spef -corner $corner $handoff/${view}_$corner.spef
 }
-report_stage 6_final
+report_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]

@@ -1,0 +1,231 @@
+# ====================================================================
+# apply_patch.py : functional ECO on the routed base database
+# ====================================================================
+
+import json
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+base_path, patch_path, target_path = sys.argv[1:4]
+spef_prefix = sys.argv[4]
+reports = os.environ["REPORTS"]
+flow_scripts = os.path.abspath("flow/scripts")
+
+tech = Tech()
+design = Design(tech)
+design.readDb(base_path)
+block = design.getBlock()
+db = tech.getDB()
+dbu = block.getDbUnitsPerMicron()
+
+
+def fail(message):
+    print(f"apply_patch: {message}")
+    sys.exit(1)
+
+
+def tcl(command):
+    return design.evalTclString(command)
+
+
+tcl(f"source {flow_scripts}/load.tcl")
+tcl(f"source {flow_scripts}/report.tcl")
+tcl("set ::clock_tree_built 1")
+tcl("read_sdc $::env(SDC_FUNC)")
+tcl("unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]")
+
+with open(patch_path) as handle:
+    patch = json.load(handle)
+
+# ====================================================================
+# Parasitics of the base
+# ====================================================================
+
+# Every net gets the placement estimate first, so that the nets that the
+# patch changes are estimated again, and the extracted values of the
+# signed-off database replace it on the rest
+tcl("estimate_parasitics -placement")
+tcl(f"dict for {{corner scale}} $rc_scale {{ read_spef -corner $corner {spef_prefix}_$corner.spef }}")
+tcl("report_stage 7_1_before")
+
+# ====================================================================
+# Netlist patch
+# ====================================================================
+
+tcl("set_routing_layers -signal $route_layers")
+tcl("dict for {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
+tcl("global_route -start_incremental")
+
+
+def find_net(reference):
+    if "base" in reference:
+        net = block.findNet(reference["base"])
+        if net is None:
+            fail(f"base net {reference['base']} not found")
+        return net
+    net = block.findNet(reference["new"])
+    if net is None:
+        net = odb.dbNet_create(block, reference["new"])
+    return net
+
+
+touched = set()
+added = []
+for cell in patch["cells"]:
+    master = db.findMaster(cell["master"])
+    if master is None:
+        fail(f"no master {cell['master']}")
+    inst = odb.dbInst_create(block, master, cell["name"])
+    if inst is None:
+        fail(f"instance {cell['name']} exists already")
+    for pin_name, reference in cell["pins"].items():
+        net = find_net(reference)
+        inst.findITerm(pin_name).connect(net)
+        touched.add(net.getName())
+    added.append((inst, cell["lane"]))
+
+for entry in patch["rewired"]:
+    inst = block.findInst(entry["instance"])
+    if inst is None:
+        fail(f"register {entry['instance']} not found")
+    iterm = inst.findITerm(entry["pin"])
+    touched.add(iterm.getNet().getName())
+    iterm.disconnect()
+    net = find_net(entry["net"])
+    iterm.connect(net)
+    touched.add(net.getName())
+
+for name in patch["removed"]:
+    inst = block.findInst(name)
+    if inst is None:
+        fail(f"dead cell {name} not found")
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL":
+            touched.add(iterm.getNet().getName())
+    odb.dbInst_destroy(inst)
+
+print(f"apply_patch: {len(added)} cells added, {len(patch['rewired'])} register inputs rewired, "
+      f"{len(patch['removed'])} dead cells removed")
+
+# ====================================================================
+# Placement in the ECO regions
+# ====================================================================
+
+fill_masters = set(tcl("join $fill_cells").split())
+regions = {int(lane): box for lane, box in patch["regions"].items()}
+
+
+def inside(box, region):
+    return (box.xMin() >= region[0] * dbu and box.xMax() <= region[2] * dbu
+            and box.yMin() >= region[1] * dbu and box.yMax() <= region[3] * dbu)
+
+
+# Filler in the regions gives way; the refill at the end puts it back
+# under the same names where its place stays free
+cleared = 0
+for inst in list(block.getInsts()):
+    if inst.getMaster().getName() in fill_masters:
+        box = inst.getBBox()
+        if any(inside(box, region) for region in regions.values()):
+            odb.dbInst_destroy(inst)
+            cleared += 1
+
+# Each new cell starts at the mean of its connections, held inside its
+# lane's region, and legalization moves it to the nearest free site
+for inst, lane in added:
+    region = regions[lane]
+    xs, ys = [], []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() != "SIGNAL":
+            continue
+        for other in net.getITerms():
+            if other.getInst() != inst and other.getInst().isPlaced():
+                box = other.getInst().getBBox()
+                xs.append((box.xMin() + box.xMax()) / 2)
+                ys.append((box.yMin() + box.yMax()) / 2)
+    x = sum(xs) / len(xs) if xs else (region[0] + region[2]) / 2 * dbu
+    y = sum(ys) / len(ys) if ys else (region[1] + region[3]) / 2 * dbu
+    x = min(max(x, region[0] * dbu), region[2] * dbu - inst.getMaster().getWidth())
+    y = min(max(y, region[1] * dbu), region[3] * dbu - inst.getMaster().getHeight())
+    inst.setLocation(int(x), int(y))
+    inst.setPlacementStatus("PLACED")
+
+# Repair of the new nets: the select now drives 14 more inputs in each
+# lane, over Liberty's fanout of 8
+before = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
+tcl("set_max_transition $repair_slew_ns [current_design]")
+tcl("set_max_fanout $repair_fanout [current_design]")
+tcl("repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -match_cell_footprint")
+
+changed = []
+for inst in block.getInsts():
+    name = inst.getName()
+    if name not in before or before[name] != inst.getMaster().getName():
+        changed.append(inst)
+    elif inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+tcl("detailed_placement")
+for inst in block.getInsts():
+    if inst.getPlacementStatus() == "LOCKED":
+        inst.setPlacementStatus("PLACED")
+tcl("check_placement -verbose")
+
+outside = [inst.getName() for inst in changed
+           if not any(inside(inst.getBBox(), region) for region in regions.values())]
+print(f"apply_patch: {len(changed)} cells added or resized, {cleared} fill cells cleared, "
+      f"{len(outside)} placed outside the ECO regions")
+for name in outside:
+    print(f"apply_patch: outside the ECO regions: {name}")
+
+# ====================================================================
+# Incremental route
+# ====================================================================
+
+for inst in changed:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and net.getSigType() in ("SIGNAL", "CLOCK"):
+            touched.add(net.getName())
+rerouted = 0
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is None:
+        continue
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    rerouted += 1
+print(f"apply_patch: {rerouted} nets to route again")
+tcl("global_route -end_incremental")
+
+tcl(f"detailed_route -output_drc {reports}/7_1_patch_drc.rpt -verbose 1")
+tcl(f"""
+set round 0
+while {{[check_antennas] > 0 && $round < $antenna_rounds}} {{
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin_pct
+    detailed_route -output_drc {reports}/7_1_patch_drc.rpt -verbose 1
+    incr round
+}}
+""")
+violations = int(tcl("drt::detailed_route_num_drvs"))
+antenna_nets = int(tcl(f"check_antennas -report_file {reports}/7_1_patch_antennas.txt"))
+print(f"apply_patch: {violations} routing violations, {antenna_nets} antenna nets")
+if tcl("design_is_routed -verbose") != "1":
+    fail("nets are left unrouted")
+
+# ====================================================================
+# Fill and views
+# ====================================================================
+
+tcl("filler_placement $fill_cells")
+tcl("check_placement -verbose")
+tcl("global_connect")
+tcl("report_design_area")
+
+stem = os.path.splitext(target_path)[0]
+tcl(f"write_db {target_path}")
+tcl(f"write_def {stem}.def")
+tcl(f"write_verilog -remove_cells $fill_cells {stem}.v")

@@ -1,0 +1,68 @@
+# ====================================================================
+# slot_timing.tcl : slack of each lane's slot-state paths
+# ====================================================================
+
+read_db $::env(SLOT_DB)
+source [file join [file dirname [file normalize [info script]]] .. flow scripts load.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+# Sign-off's parasitics, one file a corner
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SLOT_SPEF)_$corner.spef
+}
+
+# ====================================================================
+# Paths
+# ====================================================================
+
+proc slot_paths {lane} {
+    set sram u_lane$lane.u_history.u_sram2.u_macro
+    set update u_lane$lane.u_slot_update
+    return [list \
+        read          [list -through [get_pins $sram/A_DOUT*]] \
+        update        [list -to [get_pins $update.write_word*/D]] \
+        write_data    [list -to [get_pins $sram/B_DIN*]] \
+        write_address [list -to [get_pins $sram/B_ADDR*]]]
+}
+
+proc worst_slack {selection corner side} {
+    set paths [find_timing_paths {*}$selection -corner $corner -path_delay $side -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "slot_timing: no path for $selection"
+    }
+    set path [lindex $paths 0]
+    return [list [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+}
+
+# ====================================================================
+# Report
+# ====================================================================
+
+set channel [open $::env(SLOT_REPORT) w]
+puts $channel "Database  $::env(SLOT_DB)"
+puts $channel "Parasitics $::env(SLOT_SPEF)_{slow,fast}.spef"
+puts $channel ""
+puts $channel [format "%-5s %-14s %-6s %-6s %9s  %s" Lane Path Corner Check Slack Endpoint]
+foreach lane {0 1 2} {
+    foreach {label selection} [slot_paths $lane] {
+        foreach corner {slow fast} {
+            foreach side {max min} {
+                lassign [worst_slack $selection $corner $side] slack endpoint
+                puts $channel [format "%-5s %-14s %-6s %-6s %9.3f  %s" $lane $label $corner \
+                    [dict get {max setup min hold} $side] $slack $endpoint]
+            }
+        }
+    }
+}
+puts $channel ""
+foreach corner {slow fast} {
+    foreach side {max min} {
+        set path [lindex [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] 0]
+        puts $channel [format "Worst %s slack of the block at %s: %.3f ns at %s" \
+            [dict get {max setup min hold} $side] $corner [sta::time_sta_ui [$path slack]] \
+            [get_full_name [$path pin]]]
+    }
+}
+close $channel
+puts [exec cat $::env(SLOT_REPORT)]
