@@ -255,6 +255,48 @@ flip-flops join existing clock leaves and scan chains. The ECO is a
 script on the routed base database, proved equivalent to the changed RTL
 and signed off again.
 
+8.1 Method
+----------
+
+The base RTL, scripts and database stay as they are. The RTL change and
+the model and testbench changes are patches in ``eco/``, which make
+applies to a copy of the sources (``make eco-src``). The copy's generator
+writes its cases again, and the ``reinject`` run is added. The ECO stages
+then run on the signed-off base database:
+
+=====================  ==================================================
+Stage                  Work
+=====================  ==================================================
+``eco-synth``          the patched RTL synthesized with the base script
+``eco-patch``          the changed registers found by simulating both
+                       netlists from the same random states, and one gate
+                       planned in front of each
+``eco-final``          gates placed in the lane's ECO region, the select
+                       repaired for fanout, incremental global and
+                       detailed route, antenna repair and fill
+``eco-gds``            the GDS streamed as for the base
+=====================  ==================================================
+
+Only the countdown and step bits of each lane's SRAM 2 write word change
+(``write_word[31:18]``). The select of every changed bit is the lane's
+registered ``flag``, so each countdown bit gets an ``sg13g2_mux2_1``
+between its old input and ``BLANK_TURNS``, and each step bit an
+``sg13g2_nor2b_1`` that forces it to 0. No flip-flop is added, so no
+clock leaf or scan chain changes. ``eco/count.py`` counts the instances
+added and moved against the base database, and sign-off's ``frozen``
+check holds ports, clock tree, placement and pins.
+
+8.2 Verification
+----------------
+
+The reference model takes the ECO rule behind a switch. The ``reinject``
+run re-injects bunches at countdown 1, at the first blanking turn, in
+mid-blanking, at a clamped step and at step 31, and once with a blanking
+of one turn. It passes on the ECO RTL, and ``make check-eco-base``
+requires it to fail on the base RTL on kicks alone. Of the base runs only
+``inject`` re-injects a bunch (bucket 361 at countdown 1), so its cases
+differ between the revisions. Every other run has the same cases in both.
+
 9. RTL freeze
 =============
 

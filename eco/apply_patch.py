@@ -27,8 +27,13 @@ def fail(message):
     sys.exit(1)
 
 
+# A Tcl error stops the ECO, since OpenROAD's Python would only print it
 def tcl(command):
-    return design.evalTclString(command)
+    code = design.evalTclString("catch {%s} ::eco_result" % command)
+    result = design.evalTclString("set ::eco_result")
+    if code.strip() != "0":
+        fail(f"{command.strip().splitlines()[0]}: {result}")
+    return result
 
 
 tcl(f"source {flow_scripts}/load.tcl")
@@ -135,38 +140,81 @@ for inst in list(block.getInsts()):
 
 # Each new cell starts at the mean of its connections, held inside its
 # lane's region, and legalization moves it to the nearest free site
+def clip(inst, region, x, y):
+    x = min(max(x, region[0] * dbu), region[2] * dbu - inst.getMaster().getWidth())
+    y = min(max(y, region[1] * dbu), region[3] * dbu - inst.getMaster().getHeight())
+    inst.setLocation(int(x), int(y))
+    inst.setPlacementStatus("PLACED")
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
 for inst, lane in added:
     region = regions[lane]
-    xs, ys = [], []
+    points = []
     for iterm in inst.getITerms():
         net = iterm.getNet()
         if net is None or net.getSigType() != "SIGNAL":
             continue
         for other in net.getITerms():
             if other.getInst() != inst and other.getInst().isPlaced():
-                box = other.getInst().getBBox()
-                xs.append((box.xMin() + box.xMax()) / 2)
-                ys.append((box.yMin() + box.yMax()) / 2)
-    x = sum(xs) / len(xs) if xs else (region[0] + region[2]) / 2 * dbu
-    y = sum(ys) / len(ys) if ys else (region[1] + region[3]) / 2 * dbu
-    x = min(max(x, region[0] * dbu), region[2] * dbu - inst.getMaster().getWidth())
-    y = min(max(y, region[1] * dbu), region[3] * dbu - inst.getMaster().getHeight())
-    inst.setLocation(int(x), int(y))
-    inst.setPlacementStatus("PLACED")
+                points.append(centre(other.getInst()))
+    if points:
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+    else:
+        x = (region[0] + region[2]) / 2 * dbu
+        y = (region[1] + region[3]) / 2 * dbu
+    clip(inst, region, x, y)
 
-# Repair of the new nets: the select now drives 14 more inputs in each
-# lane, over Liberty's fanout of 8
-before = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
-tcl("set_max_transition $repair_slew_ns [current_design]")
-tcl("set_max_fanout $repair_fanout [current_design]")
-tcl("repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -match_cell_footprint")
+# The select of each lane gains 14 loads, over Liberty's fanout of 8, so
+# the new loads hang on buffers of their own, at most 7 to a buffer
+fanout_limit = int(tcl("set repair_fanout"))
+buffer_master = db.findMaster("sg13g2_buf_4")
+buffers = []
+for lane in sorted(regions):
+    region = regions[lane]
+    loads = {}
+    for inst, cell_lane in added:
+        if cell_lane != lane:
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.isInputSignal() and net is not None:
+                loads.setdefault(net.getName(), []).append(iterm)
+    for net_name, iterms in sorted(loads.items()):
+        net = block.findNet(net_name)
+        sinks = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+        if sinks <= fanout_limit:
+            continue
+        iterms.sort(key=lambda iterm: centre(iterm.getInst()))
+        count = -(-len(iterms) // (fanout_limit - 1))
+        size = -(-len(iterms) // count)
+        for index in range(count):
+            group = iterms[index * size:(index + 1) * size]
+            name = f"eco_lane{lane}_buffer{len(buffers)}"
+            buffer = odb.dbInst_create(block, buffer_master, name)
+            output = odb.dbNet_create(block, f"{name}_net")
+            buffer.findITerm("A").connect(net)
+            buffer.findITerm("X").connect(output)
+            for iterm in group:
+                iterm.disconnect()
+                iterm.connect(output)
+            points = [centre(iterm.getInst()) for iterm in group]
+            clip(buffer, region, sum(point[0] for point in points) / len(points),
+                 sum(point[1] for point in points) / len(points))
+            touched.update([net.getName(), output.getName()])
+            buffers.append(buffer)
+print(f"apply_patch: {len(buffers)} select buffers added")
 
-changed = []
+# Only the new cells move in legalization
+new_cells = [inst for inst, lane in added] + buffers
+new_names = {inst.getName() for inst in new_cells}
 for inst in block.getInsts():
-    name = inst.getName()
-    if name not in before or before[name] != inst.getMaster().getName():
-        changed.append(inst)
-    elif inst.getPlacementStatus() == "PLACED":
+    if inst.getName() not in new_names and inst.getPlacementStatus() == "PLACED":
         inst.setPlacementStatus("LOCKED")
 tcl("detailed_placement")
 for inst in block.getInsts():
@@ -174,12 +222,17 @@ for inst in block.getInsts():
         inst.setPlacementStatus("PLACED")
 tcl("check_placement -verbose")
 
+changed = new_cells
 outside = [inst.getName() for inst in changed
            if not any(inside(inst.getBBox(), region) for region in regions.values())]
-print(f"apply_patch: {len(changed)} cells added or resized, {cleared} fill cells cleared, "
+print(f"apply_patch: {len(changed)} cells placed, {cleared} fill cells cleared, "
       f"{len(outside)} placed outside the ECO regions")
 for name in outside:
     print(f"apply_patch: outside the ECO regions: {name}")
+# The new nets have no extracted values, so this report takes the
+# placement estimate on every net
+tcl("estimate_parasitics -placement")
+tcl(f"report_check_types -max_slew -max_capacitance -max_fanout -violators > {reports}/7_1_patch_electrical.txt")
 
 # ====================================================================
 # Incremental route

@@ -145,6 +145,19 @@ $(HANDOFF)/$(VIEW)_%.sdc: $(VIEW_SIGS)/handoff_sdc_%
 	    $(OPENROAD) -no_init -no_splash -exit flow/scripts/handoff_sdc_check.tcl 2>&1 | tee -a $(VIEW_LOGS)/handoff_sdc_check_$*.log
 	mv $@.new $@
 
+# Arcs of the Liberty abstract against flat timing of the final netlist
+.PHONY: abstract-check
+
+abstract-check: handoff-views
+	mkdir -p $(VIEW_BUILD)/reports/abstract
+	for corner in $(HANDOFF_CORNERS); do \
+	    for role in flat abstract; do \
+	        ROLE=$$role CORNER=$$corner CHECK_DIR=$(VIEW_BUILD)/reports/abstract $(VIEW_ENV) \
+	            $(OPENROAD) -no_init -no_splash -exit flow/scripts/abstract_check.tcl \
+	            2>&1 | tee $(VIEW_LOGS)/abstract_$${role}_$$corner.log || exit 1; \
+	    done; \
+	done
+
 # ====================================================================
 # Sign-off
 # ====================================================================
@@ -160,7 +173,7 @@ signoff:
 	$(MAKE) signoff-eco || failed=1; \
 	exit $$failed
 
-signoff-base: $(BUILD)/6_final.gds $(BUILD)/1_synth.v handoff
+signoff-base: $(BUILD)/6_final.gds $(BUILD)/1_synth.v handoff-views
 	failed=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(notdir $(BUILD)) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) check-floorplan || failed=1; \

@@ -13,13 +13,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_in
 
 # ====================================================================
-# Mean arrival at the port registers
+# Clock arrival at the reference registers
 # ====================================================================
 
-# Each budget of the mode's SDC counts from the clock's mean arrival at
-# the registers. The late budgets take the slow corner's mean and the
-# early budgets the fast corner's, since setup binds at the slow corner
-# and hold at the fast one.
+# The project's SDC counts each budget from the clock arrival at the
+# register nearest the mean of the port registers. OpenSTA takes that
+# register's late arrival for a max budget and its early arrival for a
+# min budget, and across the corners the late arrival is the slow one
+# and the early arrival the fast one. The copy writes those numbers.
 set channel [open $sdc_in]
 set lines [split [read -nonewline $channel] "\n"]
 close $channel
@@ -27,9 +28,11 @@ close $channel
 set arrival {}
 foreach line $lines {
     if {[regexp {^set (\w+)\s+\[at_mean_arrival (\w+)\]} $line -> variable clock]} {
+        set reference [lindex [at_mean_arrival $clock] end]
         dict set arrival $variable clock $clock
-        dict set arrival $variable max [mean_clock_arrival $clock slow]
-        dict set arrival $variable min [mean_clock_arrival $clock fast]
+        dict set arrival $variable pin [get_full_name $reference]
+        dict set arrival $variable max [get_property $reference arrival_max_rise]
+        dict set arrival $variable min [get_property $reference arrival_min_rise]
     }
 }
 if {[dict size $arrival] == 0} {
@@ -44,10 +47,11 @@ set output {}
 set replaced 0
 foreach line $lines {
     if {[string match "source */signoff/sdc.tcl" [string trim $line]]} {
-        lappend output "# Mean clock arrival at the port registers of the routed block, ns"
+        lappend output "# Clock arrival at the register nearest the mean of the port registers, ns"
         dict for {variable entry} $arrival {
-            lappend output [format "# %-5s slow %.3f (late budgets), fast %.3f (early budgets)" \
+            lappend output [format "# %-5s late %.3f (slow corner, max budgets), early %.3f (fast corner, min budgets)" \
                 [dict get $entry clock] [dict get $entry max] [dict get $entry min]]
+            lappend output "#       at [dict get $entry pin]"
         }
         continue
     }

@@ -33,8 +33,12 @@ proc port_slack {port side} {
     return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
+set names {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    lappend names [get_full_name $port]
+}
 set slacks {}
-foreach port [lsort [get_full_name [concat [all_inputs -no_clocks] [all_outputs]]]] {
+foreach port [lsort $names] {
     foreach side {max min} {
         dict set slacks $port $side [port_slack [get_ports $port] $side]
     }
@@ -45,7 +49,7 @@ if {$role eq "reference"} {
     puts $channel $slacks
     close $channel
     puts "handoff_sdc_check: [dict size $slacks] ports written to $::env(SLACK_FILE)"
-    return
+    exit
 }
 
 # ====================================================================
