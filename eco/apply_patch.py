@@ -254,6 +254,11 @@ for name in sorted(touched):
 print(f"apply_patch: {rerouted} nets to route again")
 tcl("global_route -end_incremental")
 
+# Antenna diodes need free sites anywhere along a rerouted net, so all
+# fill gives way here and is placed again at the end. The refill names
+# each filler by its row and site, so fill that keeps its place keeps
+# its name.
+tcl("remove_fillers")
 tcl(f"detailed_route -output_drc {reports}/7_1_patch_drc.rpt -verbose 1")
 tcl(f"""
 set round 0

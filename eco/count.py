@@ -80,11 +80,12 @@ for label, names, table in rows:
     logic, fill = split(names, table)
     limit = limits.get(label)
     lines.append(f"{label:<10} {logic:>7} {fill:>7} {len(names):>7} {limit if limit is not None else '-':>7}")
-    if limit is not None and len(names) > limit:
-        failed.append(f"{label} {len(names)} > {limit}")
+    if limit is not None and logic > limit:
+        failed.append(f"{label} {logic} > {limit}")
 
 lines.append("")
-lines.append("Limits apply to the totals, fill included.")
+lines.append("Limits apply to the logic instances. Fill cells are counted apart, since")
+lines.append("the refill around each new cell renames the fill in its row.")
 lines.append("")
 lines.append("Logic instances added:")
 for name in added:

@@ -8,9 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
 # Sign-off's parasitics, one file a corner
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SLOT_SPEF)_$corner.spef
-}
+read_spef -corner slow $::env(SLOT_SPEF_SLOW)
+read_spef -corner fast $::env(SLOT_SPEF_FAST)
 
 # ====================================================================
 # Paths
@@ -41,7 +40,7 @@ proc worst_slack {selection corner side} {
 
 set channel [open $::env(SLOT_REPORT) w]
 puts $channel "Database  $::env(SLOT_DB)"
-puts $channel "Parasitics $::env(SLOT_SPEF)_{slow,fast}.spef"
+puts $channel "Parasitics $::env(SLOT_SPEF_SLOW) $::env(SLOT_SPEF_FAST)"
 puts $channel ""
 puts $channel [format "%-5s %-14s %-6s %-6s %9s  %s" Lane Path Corner Check Slack Endpoint]
 foreach lane {0 1 2} {

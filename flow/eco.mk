@@ -81,17 +81,25 @@ $(ECO_REPORTS)/eco_region.png: $(ECO_REPORTS)/eco_count.txt | $(ECO_BUILD)/7_fin
 	    $(ECO_REPORTS)/eco_added.json $(ECO_REPORTS)/eco_region 2>&1 | tee $(ECO_LOGS)/region_image.log
 	cp $(ECO_REPORTS)/eco_region_lane0.png $@
 
-# Slot-state paths of both revisions on sign-off's parasitics, so that
-# this target follows both sign-off runs
+# Slot-state paths of the base on the flow's and on sign-off's parasitics,
+# and of the ECO on sign-off's, so that this target follows both sign-off
+# runs
 SIGNOFF_OUT := build/signoff
+SLOW_SPEF   := parasitics/slow_1p08V_125C.spef
+FAST_SPEF   := parasitics/fast_1p32V_m40C.spef
+SLOT_TIMING  = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/slot_timing.tcl
 
 $(ECO_REPORTS)/eco_timing.txt: FORCE
-	mkdir -p $(@D)
-	SLOT_DB=$(ECO_BASE) SLOT_SPEF=$(SIGNOFF_OUT)/$(DESIGN)/parasitics/$(DESIGN) SLOT_REPORT=$(ECO_REPORTS)/slot_timing_base.txt \
-	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/slot_timing.tcl 2>&1 | tee $(ECO_LOGS)/slot_timing_base.log
-	SLOT_DB=$(ECO_BUILD)/7_final.odb SLOT_SPEF=$(SIGNOFF_OUT)/$(DESIGN)_eco/parasitics/$(DESIGN) SLOT_REPORT=$(ECO_REPORTS)/slot_timing_eco.txt \
-	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/slot_timing.tcl 2>&1 | tee $(ECO_LOGS)/slot_timing_eco.log
-	paste -d'|' $(ECO_REPORTS)/slot_timing_base.txt $(ECO_REPORTS)/slot_timing_eco.txt > $@
+	mkdir -p $(@D) $(ECO_LOGS)
+	SLOT_DB=$(ECO_BASE) SLOT_SPEF_SLOW=$(BUILD)/handoff/$(DESIGN)_slow.spef SLOT_SPEF_FAST=$(BUILD)/handoff/$(DESIGN)_fast.spef \
+	    SLOT_REPORT=$(ECO_REPORTS)/slot_timing_base_flow.txt $(SLOT_TIMING) 2>&1 | tee $(ECO_LOGS)/slot_timing_base_flow.log
+	SLOT_DB=$(ECO_BASE) SLOT_SPEF_SLOW=$(SIGNOFF_OUT)/$(DESIGN)/$(SLOW_SPEF) SLOT_SPEF_FAST=$(SIGNOFF_OUT)/$(DESIGN)/$(FAST_SPEF) \
+	    SLOT_REPORT=$(ECO_REPORTS)/slot_timing_base.txt $(SLOT_TIMING) 2>&1 | tee $(ECO_LOGS)/slot_timing_base.log
+	SLOT_DB=$(ECO_BUILD)/7_final.odb SLOT_SPEF_SLOW=$(SIGNOFF_OUT)/$(DESIGN)_eco/$(SLOW_SPEF) SLOT_SPEF_FAST=$(SIGNOFF_OUT)/$(DESIGN)_eco/$(FAST_SPEF) \
+	    SLOT_REPORT=$(ECO_REPORTS)/slot_timing_eco.txt $(SLOT_TIMING) 2>&1 | tee $(ECO_LOGS)/slot_timing_eco.log
+	$(PYTHON) eco/slot_table.py $(ECO_REPORTS)/slot_timing_base_flow.txt $(ECO_REPORTS)/slot_timing_base.txt \
+	    $(ECO_REPORTS)/slot_timing_eco.txt > $@
+	cat $@
 
 # ====================================================================
 # Sign-off of the ECO revision

@@ -17,7 +17,7 @@ read_sdc $sdc_in
 # ====================================================================
 
 # The project's SDC counts each budget from the clock arrival at the
-# register nearest the mean of the port registers. OpenSTA takes that
+# register nearest the mean arrival of the clock's registers. OpenSTA takes that
 # register's late arrival for a max budget and its early arrival for a
 # min budget, and across the corners the late arrival is the slow one
 # and the early arrival the fast one. The copy writes those numbers.
@@ -33,6 +33,7 @@ foreach line $lines {
         dict set arrival $variable pin [get_full_name $reference]
         dict set arrival $variable max [get_property $reference arrival_max_rise]
         dict set arrival $variable min [get_property $reference arrival_min_rise]
+        dict set arrival $variable mean [list [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
     }
 }
 if {[dict size $arrival] == 0} {
@@ -47,11 +48,12 @@ set output {}
 set replaced 0
 foreach line $lines {
     if {[string match "source */signoff/sdc.tcl" [string trim $line]]} {
-        lappend output "# Clock arrival at the register nearest the mean of the port registers, ns"
+        lappend output "# Clock arrival at the register nearest the mean arrival of the clock's registers, ns"
         dict for {variable entry} $arrival {
             lappend output [format "# %-5s late %.3f (slow corner, max budgets), early %.3f (fast corner, min budgets)" \
                 [dict get $entry clock] [dict get $entry max] [dict get $entry min]]
             lappend output "#       at [dict get $entry pin]"
+            lappend output [format "#       mean over the clock's registers: slow %.3f, fast %.3f" {*}[dict get $entry mean]]
         }
         continue
     }
