@@ -22,8 +22,8 @@ view.clear_layers()
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
 
-# Metal1 to Metal3 by GDS number, drawing datatype only
-shown_layers = {8: 0x909090, 10: 0xd0a020, 30: 0x40a0ff}
+# Metal1 alone shows the rows of cells, drawing datatype only
+shown_layers = {8: 0x606060}
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.datatype == 0 and info.layer in shown_layers:
@@ -35,7 +35,7 @@ for index in layout.layer_indexes():
         view.insert_layer(view.end_layers(), node)
 
 # Markers for the regions and the added cells, on layers the kit leaves free
-markers = {"region": (kdb.LayerInfo(1001, 0), 0xffffff, 3), "added": (kdb.LayerInfo(1002, 0), 0xff2020, 0)}
+markers = {"region": (kdb.LayerInfo(1001, 0), 0xffffff, 1), "added": (kdb.LayerInfo(1002, 0), 0xff2020, 0)}
 for name, (info, color, pattern) in markers.items():
     index = layout.layer(info)
     node = klay.LayerPropertiesNode()
@@ -43,7 +43,7 @@ for name, (info, color, pattern) in markers.items():
     node.fill_color = color
     node.frame_color = color
     node.width = 2
-    node.dither_pattern = 1 if pattern == 0 else 3
+    node.dither_pattern = pattern
     view.insert_layer(view.end_layers(), node)
     markers[name] = index
 

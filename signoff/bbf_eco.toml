@@ -17,8 +17,6 @@ gds   = "build/bbf_eco/7_final.gds"
 [frozen]
 start  = "build/bbf/6_final.odb"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill in the ECO regions is taken out for the new cells and placed again around them"
 
 # ====================================================================
 # ECO size, also counted by eco/count.py
