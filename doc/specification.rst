@@ -308,7 +308,9 @@ a failing test, and is listed in the table below with that reason.
 Coverage runs in continuous integration from freeze on, with the
 specification's bars of 90% of lines and 90% of branches.
 
-No RTL change has been made since freeze.
+No RTL change has been made since freeze. The RTL change of the ECO
+revision is a patch applied to a copy (section 8), and leaves the frozen
+files as they are.
 
 10. Implementation checks
 =========================
@@ -409,3 +411,9 @@ hand-off stage. The clock check passed 2 of 2 items (insertion delay
 outputs. The negative run was not repeated on that database. On the final
 database of run r15 the same checks passed with an insertion delay of
 2.622 ns and a port register skew of 0.152 ns.
+
+The checks passed again on the rebuilt base database of run r16 with
+the same figures, and on the ECO database of run r17 (``CHECKS`` set to
+``build/checks/bbf_eco``, the clock check with the ECO revision's
+slow-corner SPEF) with an insertion delay of 2.622 ns, a port register
+skew of 0.151 ns, 10 of 10 chains and 6 of 6 outputs.

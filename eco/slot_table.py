@@ -31,7 +31,8 @@ base, base_block = read(base_path)
 eco, eco_block = read(eco_path)
 
 print("Slack of the slot-state paths, ns")
-print("Flow: base on the flow's extraction. Base and ECO: sign-off's parasitics.")
+print("Flow: base on the flow's extraction. Base and ECO: on sign-off's extraction.")
+print("Every column times with the kit's Liberty, as the flow does.")
 print()
 print(f"{'Lane':<5} {'Path':<14} {'Corner':<6} {'Check':<6} {'Flow':>8} {'Base':>8} {'ECO':>8} {'Change':>8}")
 for key in sorted(base):

@@ -57,10 +57,16 @@ foreach lane {0 1 2} {
 puts $channel ""
 foreach corner {slow fast} {
     foreach side {max min} {
-        set path [lindex [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] 0]
+        # One path comes back for each path group, so the worst is searched
+        set worst ""
+        foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] {
+            if {$worst eq "" || [$path slack] < [$worst slack]} {
+                set worst $path
+            }
+        }
         puts $channel [format "Worst %s slack of the block at %s: %.3f ns at %s" \
-            [dict get {max setup min hold} $side] $corner [sta::time_sta_ui [$path slack]] \
-            [get_full_name [$path pin]]]
+            [dict get {max setup min hold} $side] $corner [sta::time_sta_ui [$worst slack]] \
+            [get_full_name [$worst pin]]]
     }
 }
 close $channel

@@ -22,7 +22,10 @@ extraction of the hand-off stage, in r13 the same extraction in a
 session of its own), and the DRC column counts the
 router's violations. The sign-off row is the sign-off run's own figures:
 worst setup and hold over both modes and all corners, the TNS of the
-failing setup item, and its DRC count.
+failing setup item, and its DRC count. Sign-off times the standard cells with the
+flow platform's copy of the Liberty, an older revision than the kit's
+copy that the flow reads, which is why the final and sign-off rows of
+r15 to r17 differ (record r17, section 4).
 
 The table lists the runs in order.
 
@@ -51,9 +54,15 @@ r14   75a1fbe    final      -0.438     -2.96     +0.001       0         0     2,
 r14   75a1fbe    sign-off   -0.329     -1.735    -0.224       0         0     2,234,881     r14_product_skew.rst
 r15   c0bf95c    final      -0.092     -0.21     +0.031       0         0     2,235,400     r15_timing_eco.rst
 r15   c0bf95c    sign-off   +0.019     0         +0.040       0         0     2,235,400     r15_timing_eco.rst
+r16   eebec31    final      -0.092     -0.21     +0.031       0         0     2,235,400     r16_base_rebuild.rst
+r16   eebec31    sign-off   +0.019     0         +0.040       0         0     2,235,400     r16_base_rebuild.rst
+r17   ed14301    final      -0.092     -0.21     +0.031       0         0     2,236,287     r17_functional_eco.rst
+r17   ed14301    sign-off   +0.019     0         +0.040       0         0     2,236,287     r17_functional_eco.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).
+The r17 rows are the ECO revision. Its final row is the extracted timing
+of its hand-off stage, the flow's figure for the ECO database.
 r02 ran at 8 taps, every later run at 6. Runs r02 to r04 were made before
 the flow was committed, at the RTL of the commit named, and their full
 reports were not kept. Their figures are the report lines quoted in

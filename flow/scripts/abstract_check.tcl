@@ -25,12 +25,11 @@ set groups {
     ahb_out {hclk {hrdata[*] hreadyout hresp}}
 }
 
-proc plain_constraints {propagated} {
+# Propagated clocks, so that the abstract's clock tree arcs count too
+proc plain_constraints {} {
     create_clock -name clk  -period 8.525 [get_ports clk]
     create_clock -name hclk -period 20.0  [get_ports hclk]
-    if {$propagated} {
-        set_propagated_clock [all_clocks]
-    }
+    set_propagated_clock [all_clocks]
     set_load 0.025 [all_outputs]
     foreach {name entry} $::groups {
         lassign $entry clock patterns
@@ -72,31 +71,35 @@ if {$role eq "flat"} {
         read_liberty $lib
     }
     read_spef $handoff/${view}_$corner.spef
-    plain_constraints 1
+    plain_constraints
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late  1.05 -cell_delay
     set_timing_derate -early 0.95 -net_delay
     set_timing_derate -late  1.05 -net_delay
 
-    # Wrapper of the abstract, one scalar net a port bit
-    set ports {}
+    # Wrapper of the abstract, whose Liberty holds the port buses
+    set widths {}
+    set directions {}
     foreach port [get_ports *] {
-        lappend ports [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$direction ni {input output}} continue
+        set name [get_full_name $port]
+        set bit -1
+        regexp {^(\w+)\[(\d+)\]$} $name -> name bit
+        dict set directions $name $direction
+        dict set widths $name [expr {max($bit, [dict exists $widths $name] ? [dict get $widths $name] : -1)}]
     }
-    set ports [lsort $ports]
+    set names [lsort [dict keys $widths]]
     set channel [open $work/wrapper_$corner.v w]
-    set names {}
-    foreach port $ports {
-        lappend names "\\$port "
-    }
     puts $channel "module bbf_wrapper ([join $names {, }]);"
-    foreach port $ports {
-        set direction [get_property [get_ports $port] direction]
-        puts $channel "    $direction \\$port ;"
+    foreach name $names {
+        set msb [dict get $widths $name]
+        set range [expr {$msb < 0 ? "" : "\[$msb:0\] "}]
+        puts $channel "    [dict get $directions $name] $range$name;"
     }
     set pins {}
-    foreach port $ports {
-        lappend pins "        .\\$port (\\$port )"
+    foreach name $names {
+        lappend pins "        .$name\($name\)"
     }
     puts $channel "    bbf u_block (\n[join $pins ",\n"]\n    );"
     puts $channel "endmodule"
@@ -117,9 +120,12 @@ foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
 read_liberty $handoff/${view}_$corner.lib
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $handoff/$view.lef
 read_verilog $work/wrapper_$corner.v
 link_design bbf_wrapper
-plain_constraints 0
+plain_constraints
 set abstract [group_slacks]
 
 set channel [open $work/flat_$corner.txt]

@@ -9,94 +9,122 @@ sequencer holds the bunch counter, the event arming and an AHB-Lite
 register bank. The block is hardened flat in IHP SG13G2 with nine two-port
 512 x 32 SRAMs.
 
-![Routed layout of run r15: three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r15_routed.png)
+![Routed layout of the base revision (runs r15 and r16): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r15_routed.png)
+
+The block comes in two revisions with the same outline, pins, clock tree
+and power grid. The base revision `bbf` behaves as the present FPGA
+processor. The ECO revision `bbf_eco` restarts the blanking of a bunch
+that is re-injected while it still blanks, and was made by a script on
+the routed base database (specification, section 8).
 
 ## Status
 
-The block is signed off at its base revision. `make signoff` rebuilt
-every stage from synthesis to GDS (run r15), and `signoff run
-signoff/bbf.toml` in full, both modes and every corner, on that build
-ended with `SIGNOFF PASS bbf: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`. The own checks of the target passed too.
-`signoff/pending` is empty and has been removed. The first sign-off run
-of r15 ended with SIGNOFF FAIL only because the three open-item rows of
-run r14 were still listed with nothing failing under them. They were
-removed and the run was repeated on the same build. The functional ECO
-revision is not yet made.
+Both revisions are signed off. The figures below come from runs r16
+(base, sign-off at commit eebec31) and r17 (ECO, ECO stages of commit
+08e1294 and sign-off at commit ed14301).
 
-The RTL is frozen at commit 9496c61 (specification, section 9), and the
-outline is fixed at 2,437.92 x 1,625.40 um. From freeze on, an RTL change
-needs a reason from a sign-off report, the design review or a failing
-test. Figures below come from run r15 (flow of commit c0bf95c, bench of
-commit 9bfe0b4, RTL of commit 9496c61) unless the row says otherwise.
-The run records are in `runs/`, and `runs/signoff.csv` holds the figures
-that the sign-off run recorded (written by `signoff run --record`).
+- Base `bbf`, run r16: every stage rebuilt from an empty build folder on
+  eight threads gave the database of run r15, and `signoff run
+  signoff/bbf.toml` in full, both modes and every corner, with the
+  completed lock ended with `SIGNOFF PASS bbf: 29 passed; not
+  applicable: frozen, rebuilt, levels, faults, record`. The own checks
+  passed on the final database.
+- ECO `bbf_eco`, run r17: the ECO stages on the r16 database added 42
+  gates, 6 buffers and 32 antenna diodes and moved no cell, and `signoff
+  run signoff/bbf_eco.toml` in full ended with `SIGNOFF PASS bbf_eco: 30
+  passed; not applicable: rebuilt, levels, faults, record`, with the
+  frozen check holding ports, clock tree, placement and pins. The own
+  checks passed on the ECO database.
 
 Closed:
 
 - RTL of every unit at full size, `TAPS` = 6, one module per file. Reference
-  model, generated cases and the self-checking testbench: 8 runs pass on
-  the RTL, and the own test runs the RTL against the model at 7 and 8 taps.
+  model, generated cases and the self-checking testbench: 10 runs pass on
+  the base RTL, and the own test runs the RTL against the model at 7 and 8
+  taps. The `gains` run places a bus write between two chosen bunches and
+  catches the last surviving mutant (30 of 30 caught).
 - Function in sign-off: bench, coverage 99.0% of lines and 98.9% of
-  branches, mutants 29 of 30 and control mutants 20 of 20, gate-level
+  branches, mutants 30 of 30 and control mutants 20 of 20, gate-level
   simulation of the synthesized and final netlists, equivalence and the
-  RTL match.
+  RTL match, for both revisions.
 - Floorplan by query (3:2 outline at 52.10% starting utilization, lane
-  bands, SRAM rows facing their logic, pins by edge), power grid, scan
-  chains stitched by location, and the own floorplan check (23 of 23).
+  bands, SRAM rows facing their logic, pins by edge, ECO regions under
+  each SRAM 2), power grid, scan chains stitched by location, and the own
+  floorplan check (23 of 23).
 - Clock tree to the plan: insertion delay 2.622 ns against 2.7 ns on the
   extracted final database, every SRAM clock 0.6 to 0.9 ns ahead of its
-  registers, port register skew 0.152 ns (own check). Tap products are
-  clocked 0.3 to 0.6 ns late on purpose (run r14).
+  registers, port register skew 0.152 ns (own check).
 - Timing in both modes at the slow, typical and fast corners with
-  extracted parasitics: setup slack +0.019 ns and hold slack +0.040 ns
-  at worst, after the timing ECO on the routed database (run r15).
-- Routing: global route with no overflow, detailed route with no
-  violation, no antenna net, fill without decap cells, GDS streamed with
-  KLayout with every via and pin label. Sign-off DRC (0 violations) and
-  LVS pass.
-- Static IR drop 0.83% (10.0 mV) at 97.1 mW with the supply fed at
-  modelled TopMetal2 crossings of a 100 um pitch (integration notes,
-  section 4).
-- Own checks on the final database: insertion delay, SRAM clock lead and
-  port skew, scan flush of all 10 chains, and the four-state reset
-  simulation (6 of 6 control outputs known). Each is seen to fail on a bad
-  input (`make check-negative`, specification, section 10).
+  extracted parasitics: setup +0.019 ns and hold +0.040 ns at worst in
+  the base revision, and the same in the ECO revision, whose slot-state
+  update paths keep at least 0.985 ns (run r17).
+- Routing with no violation and no antenna net, DRC (0 violations) and
+  LVS in sign-off, for both revisions.
+- Static IR drop 0.83% (9.98 mV) at 97.1 mW in the base revision, with the
+  supply fed at modelled TopMetal2 crossings of a 100 um pitch
+  (integration notes, section 6).
+- The functional ECO: RTL, model and bench changes as patches in `eco/`,
+  a design review of the change (design review, section 3), the
+  `reinject` run that passes on the ECO RTL and fails on the base RTL
+  (`make check-eco-base`), and the scripted ECO stages on the routed base
+  database, within the limits of 150 instances added and 300 moved (80
+  logic instances added with the diodes, 48 in sign-off's count, none
+  moved).
+- Hand-off views of both revisions (`make handoff`): GDS, LEF, Liberty at
+  three corners, netlists with and without supply pins, SPEF and mode SDC
+  that loads without the sign-off tool's helper and gives the project's
+  port slacks within 0.4 ps.
 
 Open:
 
-- The setup margin is thin (+0.019 ns). The register bank's
-  staged-coefficient read, whose tap select goes out to a lane and back,
-  is the worst path, and the lane 2 clamp alarm and the tap products
-  follow (runs r13 to r15).
-- One mutant survives (a gain-table clock gate inverted at entry 7),
-  since no port shows the cycle in which a bus write lands.
-- The functional ECO revision.
+- Release 1.0 is not made. It needs one `make signoff` from a clean
+  checkout at the release commit, building and signing off both
+  revisions, and `signoff run --release` on both configurations. That
+  run takes about four hours and was not started.
+- The setup margin is thin (+0.019 ns in sign-off), and on the kit's
+  newer Liberty, which the flow reads, the worst path misses by 0.092 ns.
+  It is the register bank's staged-coefficient read, whose tap select
+  goes out to a lane and back, in both revisions (runs r15 to r17).
+- The `gains` run locks the bus clock to the core clock, so in that run
+  `hclk` has the core clock's period rather than 20 ns.
+- `signoff run --early` on the ECO's synthesized netlist lists one open
+  item: `scan_out` is tied low before the chains are stitched, so its
+  `set_max_delay` matches no path there (`signoff/pending`).
+- The Liberty abstract agrees with flat timing within 0.13 ns on setup but
+  is optimistic by up to 0.25 ns on output hold at the slow corner
+  (integration notes, section 8).
 
 ## Targets and results
 
 The table compares the specification's targets with the measured
-figures. Timing is sign-off's, with 5% derates and extracted parasitics,
-unless the row says otherwise.
+figures of both revisions. Timing is sign-off's, with 5% derates and
+extracted parasitics, unless the row says otherwise.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | `bbf` (r16) | `bbf_eco` (r17) |
 |---|---|---|---|
-| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.019 ns (func, slow) | r15 sign-off |
-| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.93 ns in the flow's extracted report | r15 |
-| Hold, 50 ps uncertainty | 0 ns | +0.040 ns (fast, both modes) | r15 sign-off |
-| Scan shift | 25 MHz | setup +4.04 ns, hold +0.040 ns | r15 sign-off |
-| Sample-to-kick latency | at most 9 cycles | 9 cycles | r15 sign-off bench |
-| Throughput | 3 bunches per cycle | 3.0 | r15 sign-off bench |
-| Core-clock insertion delay | at most 2.7 ns | 2.622 ns (own check, extracted) | r15 |
-| Outline | 3:2 at 52% starting utilization | 2,437.92 x 1,625.40 um die, 52.10% | locked at freeze |
-| Die area (`die_area_um2`) | at most 3,962,596 um2 (locked at freeze) | 3,962,595 um2 | r15 sign-off |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | r15 sign-off |
-| Static IR drop | 2.5% per rail (1.5% planned) | 0.83% | r15 sign-off |
-| Power | | 97.1 mW on the bench workload | r15 sign-off |
-| DRC, LVS | clean | 0 DRC violations, LVS match | r15 sign-off |
-| SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | r15 |
-| Synthesized cells | about 32,000 planned | 37,697 (buffers and ties aside) | r15 sign-off |
-| Placed cells | | 60,167, utilization 57.7% | r15 sign-off |
+| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.019 ns (func, slow) | +0.019 ns |
+| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.93 ns in the flow's extracted report | +8.93 ns |
+| Hold, 50 ps uncertainty | 0 ns | +0.040 ns (fast, both modes) | +0.040 ns |
+| Scan shift | 25 MHz | setup +4.04 ns, hold +0.040 ns | the same |
+| Sample-to-kick latency | at most 9 cycles | 9 cycles (bench) | 9 cycles |
+| Throughput | 3 bunches per cycle | 3.0 (bench) | 3.0 |
+| Core-clock insertion delay | at most 2.7 ns | 2.622 ns (own check, extracted) | 2.622 ns |
+| Outline | 3:2 at 52% starting utilization | 2,437.92 x 1,625.40 um die, 52.10% | the same |
+| Die area (`die_area_um2`) | at most 3,962,596 um2 (locked at freeze) | 3,962,595 um2 | 3,962,595 um2 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | the same |
+| Static IR drop | 2.5% per rail (1.5% planned) | 0.83% | 0.83% |
+| Power | | 97.14 mW on the bench workload | 97.15 mW |
+| DRC, LVS | clean | 0 DRC violations, LVS match | the same |
+| SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | within at all 18 pins |
+| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (80 with diodes), 0 moved |
+| Synthesized cells | about 32,000 planned | 37,697 (buffers and ties aside) | 37,682 |
+| Placed cells | | 60,167, utilization 57.7% | 60,247 |
+| Mutants caught | | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 |
+
+Sign-off times the standard cells with the flow platform's copy of the
+slow Liberty (revision 0.1.3). On the kit's own copy (revision 0.1.4),
+which the flow reads, the same database reads -0.092 ns setup at worst
+(record r17, section 4).
 
 The die area at freeze is the locked 3:2 outline: the scan-inserted
 standard cells (663,160 um2) and the nine SRAMs (1,355,851 um2) over
@@ -109,12 +137,13 @@ standard cells (663,160 um2) and the nine SRAMs (1,355,851 um2) over
 
 | Path | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `bbf` |
+| `rtl/` | SystemVerilog RTL of the base revision, one module per file, top `bbf` |
 | `tb/`, `tests/` | self-checking testbench, generated cases and own tests |
 | `model/` | bit-accurate reference model |
+| `eco/` | patches of the ECO revision and the scripts of its ECO stages |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off stages, and the own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
@@ -131,14 +160,18 @@ does not provide.
 signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants
 ```
 
-`.ci/run` installs what it needs and runs this command, the own tests (`make check-cases`,
-`make check-taps`), the flow through global placement (`make ci-flow`),
-the floorplan check (`make check-floorplan`), the check of the IR-drop
-feed points (`make check-power-sources`) and `signoff run --early` on
-the placed database. Coverage is part of the command from RTL freeze on.
+`.ci/run` installs what it needs and runs this command, the own tests
+(`make check-cases`, `make check-taps`), the flow through global
+placement (`make ci-flow`), the floorplan check (`make
+check-floorplan`), the check of the IR-drop feed points (`make
+check-power-sources`) and `signoff run --early` on the placed database.
+For the ECO revision it builds the patched sources (`make eco-src`), runs
+`signoff run signoff/bbf_eco.toml --only lock,design,bench`, synthesizes
+the patched RTL and runs `signoff run --early` on that netlist.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views, runs `signoff run signoff/bbf.toml` in full, and then the
-own checks (`check-floorplan`, `check-clock`, `check-scan`,
-`check-reset`) on the final database. It took 2 hours 10 minutes on eight
-threads (run r15). Stages redo only when their inputs' content changes.
+`make signoff` builds the base revision from a clean checkout to GDS and
+its hand-off views, signs it off in full with its own checks, then makes
+the ECO revision from the base database and signs that off in the same
+way (`signoff-base`, then `signoff-eco`). Stages redo only when their
+inputs' content changes. Every stage of both flows must run with the same
+`THREADS` (8), since the thread count is part of each stage's inputs.
