@@ -76,9 +76,11 @@ placement, pins, pin order or outline.
 ==========================
 
 The table gives the slot-state paths of the lane with the least margin
-(lane 2) at the corner that binds. Each lane's full table of read,
-update, write-data and write-address paths at both corners is in
-``build/bbf_eco/reports/eco_timing.txt``.
+(lane 2) at the corner that binds. The paths are the SRAM 2 read into
+its register (read), the slot-state update into the ``write_word``
+register (update), ``write_word`` into the SRAM 2 write data
+(write_data) and ``write_index`` into its write address
+(write_address).
 
 ===========================================  ==========  ==========  ==========
 Path, lane 2                                 Base        ECO         Change
@@ -92,7 +94,65 @@ Slot update to ``write_word``, hold, fast    +0.219 ns   +0.303 ns   +0.084 ns
 ===========================================  ==========  ==========  ==========
 
 The update paths lose 0.47 to 0.56 ns at the slow corner through the new
-gate and buffer, and keep at least 0.985 ns. No other path of the block
+gate and buffer, and keep at least 0.985 ns.
+
+The report of ``make eco-report`` gives every lane at both corners.
+Flow is the base on the flow's own extraction, and base and ECO are on
+sign-off's extraction.
+
+::
+
+   
+   Lane  Path           Corner Check      Flow     Base      ECO   Change
+   0     read           fast   hold      1.916    1.916    1.916   +0.000
+   0     read           fast   setup     5.831    5.831    5.831   +0.000
+   0     read           slow   hold      5.461    5.461    5.462   +0.001
+   0     read           slow   setup     1.521    1.521    1.521   +0.000
+   0     update         fast   hold      0.247    0.247    0.298   +0.051
+   0     update         fast   setup     6.440    6.440    6.267   -0.173
+   0     update         slow   hold      0.700    0.700    0.832   +0.132
+   0     update         slow   setup     3.804    3.804    3.335   -0.469
+   0     write_address  fast   hold      0.218    0.218    0.218   +0.000
+   0     write_address  fast   setup     6.707    6.707    6.705   -0.002
+   0     write_address  slow   hold      0.715    0.715    0.715   +0.000
+   0     write_address  slow   setup     4.271    4.271    4.263   -0.008
+   0     write_data     fast   hold      0.065    0.065    0.065   +0.000
+   0     write_data     fast   setup     6.929    6.929    6.926   -0.003
+   0     write_data     slow   hold      0.172    0.172    0.172   +0.000
+   0     write_data     slow   setup     4.932    4.932    4.920   -0.012
+   1     read           fast   hold      1.982    1.982    1.981   -0.001
+   1     read           fast   setup     5.762    5.762    5.762   +0.000
+   1     read           slow   hold      5.597    5.597    5.584   -0.013
+   1     read           slow   setup     1.371    1.371    1.371   +0.000
+   1     update         fast   hold      0.235    0.235    0.291   +0.056
+   1     update         fast   setup     6.091    6.091    5.892   -0.199
+   1     update         slow   hold      0.665    0.665    0.803   +0.138
+   1     update         slow   setup     3.063    3.063    2.507   -0.556
+   1     write_address  fast   hold      0.293    0.293    0.292   -0.001
+   1     write_address  fast   setup     6.586    6.587    6.585   -0.002
+   1     write_address  slow   hold      0.885    0.885    0.884   -0.001
+   1     write_address  slow   setup     4.090    4.090    4.083   -0.007
+   1     write_data     fast   hold      0.051    0.051    0.057   +0.006
+   1     write_data     fast   setup     6.779    6.779    6.777   -0.002
+   1     write_data     slow   hold      0.157    0.157    0.177   +0.020
+   1     write_data     slow   setup     4.586    4.586    4.578   -0.008
+   2     read           fast   hold      1.934    1.934    1.934   +0.000
+   2     read           fast   setup     5.764    5.764    5.764   +0.000
+   2     read           slow   hold      5.505    5.505    5.506   +0.001
+   2     read           slow   setup     1.363    1.363    1.363   +0.000
+   2     update         fast   hold      0.219    0.219    0.303   +0.084
+   2     update         fast   setup     5.473    5.473    5.291   -0.182
+   2     update         slow   hold      0.621    0.621    0.854   +0.233
+   2     update         slow   setup     1.522    1.522    0.985   -0.537
+   2     write_address  fast   hold      0.275    0.275    0.278   +0.003
+   2     write_address  fast   setup     6.629    6.629    6.628   -0.001
+   2     write_address  slow   hold      0.846    0.846    0.856   +0.010
+   2     write_address  slow   setup     4.177    4.177    4.166   -0.011
+   2     write_data     fast   hold      0.075    0.075    0.077   +0.002
+   2     write_data     fast   setup     6.249    6.249    6.250   +0.001
+   2     write_data     slow   hold      0.195    0.195    0.203   +0.008
+   2     write_data     slow   setup     3.246    3.246    3.241   -0.005
+    No other path of the block
 moved by more than a few picoseconds, and the worst slack of the block
 is the same before and after.
 

@@ -17,6 +17,47 @@ processor. The ECO revision `bbf_eco` restarts the blanking of a bunch
 that is re-injected while it still blanks, and was made by a script on
 the routed base database (specification, section 8).
 
+## Targets and results
+
+The table compares the specification's targets with the measured
+figures of both revisions. Timing is sign-off's, with 5% derates and
+extracted parasitics, unless the row says otherwise. The figures come
+from run r16 (base, sign-off at commit eebec31) and run r17 (ECO stages
+of commit 08e1294, sign-off at commit ed14301).
+
+| Target | Specification | `bbf` (r16) | `bbf_eco` (r17) |
+|---|---|---|---|
+| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.019 ns (func, slow) | +0.019 ns |
+| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.93 ns in the flow's extracted report | +8.93 ns |
+| Hold, 50 ps uncertainty | 0 ns | +0.040 ns (fast, both modes) | +0.040 ns |
+| Scan shift | 25 MHz | setup +4.04 ns, hold +0.040 ns | the same |
+| Sample-to-kick latency | at most 9 cycles | 9 cycles (bench) | 9 cycles |
+| Throughput | 3 bunches per cycle | 3.0 (bench) | 3.0 |
+| Core-clock insertion delay | at most 2.7 ns | 2.622 ns (own check, extracted) | 2.622 ns |
+| Outline | 3:2 at 52% starting utilization | 2,437.92 x 1,625.40 um die, 52.10% | the same |
+| Die area (`die_area_um2`) | at most 3,962,596 um2 (locked at freeze) | 3,962,595 um2 | 3,962,595 um2 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | the same |
+| Static IR drop | 2.5% per rail (1.5% planned) | 0.83% | 0.83% |
+| Power | | 97.14 mW on the bench workload | 97.15 mW |
+| DRC, LVS | clean | 0 DRC violations, LVS match | the same |
+| SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | within at all 18 pins |
+| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (80 with diodes), 0 moved |
+| Synthesized cells | about 32,000 planned | 37,697 (buffers and ties aside) | 37,682 |
+| Placed cells | | 60,167, utilization 57.7% | 60,247 |
+| Mutants caught | | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 |
+
+Sign-off times the standard cells with the flow platform's copy of the
+slow Liberty (revision 0.1.3). On the kit's own copy (revision 0.1.4),
+which the flow reads, the same database reads -0.092 ns setup at worst
+(record r17, section 4).
+
+The die area at freeze is the locked 3:2 outline: the scan-inserted
+standard cells (663,160 um2) and the nine SRAMs (1,355,851 um2) over
+0.52 give 3,882,713 um2 of core. The nearest whole rows and sites give a
+2,417.76 x 1,602.72 um core (52.10%), and the insets of 10.08 um and
+11.34 um give the 2,437.92 x 1,625.40 um die, 3,962,595 um2
+(specification, section 5.1).
+
 ## Status
 
 Both revisions are signed off. The figures below come from runs r16
@@ -93,45 +134,6 @@ Open:
 - The Liberty abstract agrees with flat timing within 0.13 ns on setup but
   is optimistic by up to 0.25 ns on output hold at the slow corner
   (integration notes, section 8).
-
-## Targets and results
-
-The table compares the specification's targets with the measured
-figures of both revisions. Timing is sign-off's, with 5% derates and
-extracted parasitics, unless the row says otherwise.
-
-| Target | Specification | `bbf` (r16) | `bbf_eco` (r17) |
-|---|---|---|---|
-| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.019 ns (func, slow) | +0.019 ns |
-| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.93 ns in the flow's extracted report | +8.93 ns |
-| Hold, 50 ps uncertainty | 0 ns | +0.040 ns (fast, both modes) | +0.040 ns |
-| Scan shift | 25 MHz | setup +4.04 ns, hold +0.040 ns | the same |
-| Sample-to-kick latency | at most 9 cycles | 9 cycles (bench) | 9 cycles |
-| Throughput | 3 bunches per cycle | 3.0 (bench) | 3.0 |
-| Core-clock insertion delay | at most 2.7 ns | 2.622 ns (own check, extracted) | 2.622 ns |
-| Outline | 3:2 at 52% starting utilization | 2,437.92 x 1,625.40 um die, 52.10% | the same |
-| Die area (`die_area_um2`) | at most 3,962,596 um2 (locked at freeze) | 3,962,595 um2 | 3,962,595 um2 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | the same |
-| Static IR drop | 2.5% per rail (1.5% planned) | 0.83% | 0.83% |
-| Power | | 97.14 mW on the bench workload | 97.15 mW |
-| DRC, LVS | clean | 0 DRC violations, LVS match | the same |
-| SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | within at all 18 pins |
-| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (80 with diodes), 0 moved |
-| Synthesized cells | about 32,000 planned | 37,697 (buffers and ties aside) | 37,682 |
-| Placed cells | | 60,167, utilization 57.7% | 60,247 |
-| Mutants caught | | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 |
-
-Sign-off times the standard cells with the flow platform's copy of the
-slow Liberty (revision 0.1.3). On the kit's own copy (revision 0.1.4),
-which the flow reads, the same database reads -0.092 ns setup at worst
-(record r17, section 4).
-
-The die area at freeze is the locked 3:2 outline: the scan-inserted
-standard cells (663,160 um2) and the nine SRAMs (1,355,851 um2) over
-0.52 give 3,882,713 um2 of core. The nearest whole rows and sites give a
-2,417.76 x 1,602.72 um core (52.10%), and the insets of 10.08 um and
-11.34 um give the 2,437.92 x 1,625.40 um die, 3,962,595 um2
-(specification, section 5.1).
 
 ## Layout of the repository
 
