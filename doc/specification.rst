@@ -308,6 +308,13 @@ a failing test, and is listed in the table below with that reason.
 Coverage runs in continuous integration from freeze on, with the
 specification's bars of 90% of lines and 90% of branches.
 
+The ``gains`` run of the bench was added after freeze. It runs the bus
+clock locked to the core clock (``+hclk_locked``), 4 ns after each core
+edge, so that a bus write crosses in a fixed number of core cycles and
+each gain-table write lands between two chosen bunches of one cluster.
+It is the test that observes the cycle in which a bus write reaches the
+gain table. In that run ``hclk`` has the core clock's period, not 20 ns.
+
 No RTL change has been made since freeze. The RTL change of the ECO
 revision is a patch applied to a copy (section 8), and leaves the frozen
 files as they are.

@@ -195,7 +195,7 @@ Wire length                     4,740,742 um         4,766,036 um
 Mutants caught                  30 of 30             30 of 30
 ==============================  ===================  ===================
 
-The bench ran the ten runs of the base and ``reinject`` on the ECO RTL,
+The bench ran the nine runs of the base and ``reinject`` on the ECO RTL,
 with the ECO copy's cases. The equivalence check proved the final
 netlist equal to the resynthesized patched RTL.
 

@@ -80,8 +80,8 @@ Both revisions are signed off. The figures below come from runs r16
 Closed:
 
 - RTL of every unit at full size, `TAPS` = 6, one module per file. Reference
-  model, generated cases and the self-checking testbench: 10 runs pass on
-  the base RTL, and the own test runs the RTL against the model at 7 and 8
+  model, generated cases and the self-checking testbench: 9 runs pass on
+  the base RTL and 10 on the ECO RTL, and the own test runs the RTL against the model at 7 and 8
   taps. The `gains` run places a bus write between two chosen bunches and
   catches the last surviving mutant (30 of 30 caught).
 - Function in sign-off: bench, coverage 99.0% of lines and 98.9% of
@@ -118,10 +118,12 @@ Closed:
 
 Open:
 
-- Release 1.0 is not made. It needs one `make signoff` from a clean
-  checkout at the release commit, building and signing off both
-  revisions, and `signoff run --release` on both configurations. That
-  run takes about four hours and was not started.
+- Release 1.0 is not made, and no single `make signoff` has yet run from
+  a clean checkout through both revisions. Each level passed from its own
+  stages (runs r16 and r17), and the ECO stages of r17 ran in the r16
+  build folder. The release run is `make signoff SIGNOFF_FLAGS="--release
+  --record"` from a clean checkout at the release commit, about four
+  hours on eight threads.
 - The setup margin is thin (+0.019 ns in sign-off), and on the kit's
   newer Liberty, which the flow reads, the worst path misses by 0.092 ns.
   It is the register bank's staged-coefficient read, whose tap select
