@@ -170,7 +170,8 @@ placement (`make ci-flow`), the floorplan check (`make
 check-floorplan`), the check of the IR-drop feed points (`make
 check-power-sources`) and `signoff run --early` on the placed database.
 For the ECO revision it builds the patched sources (`make eco-src`), runs
-`signoff run signoff/bbf_eco.toml --only lock,design,bench`, synthesizes
+`signoff run signoff/bbf_eco.toml --only lock,design,bench`, requires the
+`reinject` run to fail on the base RTL (`make check-eco-base`), synthesizes
 the patched RTL and runs `signoff run --early` on that netlist.
 
 `make signoff` builds the base revision from a clean checkout to GDS and
