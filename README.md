@@ -60,7 +60,7 @@ standard cells (663,160 um2) and the nine SRAMs (1,355,851 um2) over
 
 ## Status
 
-Both revisions are signed off. The figures below come from runs r16
+Both revisions are signed off. The figures come from runs r16
 (base, sign-off at commit eebec31) and r17 (ECO, ECO stages of commit
 08e1294 and sign-off at commit ed14301).
 
@@ -79,10 +79,10 @@ Both revisions are signed off. The figures below come from runs r16
 
 Closed:
 
-- RTL of every unit at full size, `TAPS` = 6, one module per file. Reference
-  model, generated cases and the self-checking testbench: 9 runs pass on
-  the base RTL and 10 on the ECO RTL, and the own test runs the RTL against the model at 7 and 8
-  taps. The `gains` run places a bus write between two chosen bunches and
+- RTL of every unit at full size, `TAPS` = 6, one module per file.
+  Reference model, generated cases and the self-checking testbench: 9
+  runs pass on the base RTL and 10 on the ECO RTL, and the own test runs
+  the RTL against the model at 7 and 8 taps. The `gains` run places a bus write between two chosen bunches and
   catches the last surviving mutant (30 of 30 caught).
 - Function in sign-off: bench, coverage 99.0% of lines and 98.9% of
   branches, mutants 30 of 30 and control mutants 20 of 20, gate-level
