@@ -121,7 +121,9 @@ Open:
 - Release 1.0 is not made, and no single `make signoff` has yet run from
   a clean checkout through both revisions. Each level passed from its own
   stages (runs r16 and r17), and the ECO stages of r17 ran in the r16
-  build folder. The release run is `make signoff SIGNOFF_FLAGS="--release
+  build folder. A clean checkout of commit 887bd6b rebuilt both layouts
+  with DEF and netlists equal byte for byte to the signed-off ones (run
+  r18), but the sign-off runs were not repeated on it. The release run is `make signoff SIGNOFF_FLAGS="--release
   --record"` from a clean checkout at the release commit, about four
   hours on eight threads.
 - The setup margin is thin (+0.019 ns in sign-off), and on the kit's
