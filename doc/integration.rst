@@ -50,6 +50,13 @@ on
 The corners are slow (1.08 V, 125 C, capacitance times 1.12), typical
 (1.20 V, 25 C, nominal) and fast (1.32 V, -40 C, capacitance times 0.88).
 
+Release 1.0 is commit bd68953. Run record r19, section 6, gives the
+SHA-256 of each view of both revisions as that release run wrote them.
+The GDS and SPEF carry the time they were written, so a rebuild gives
+other sums for those two and the same sums for every other view;
+``flow/scripts/gds_compare.py`` compares two GDS files with their dates
+set aside.
+
 3. Pins
 =======
 

@@ -164,7 +164,8 @@ abstract-check: handoff-views
 
 # Every check runs, and the target fails if any of them failed. The base
 # revision is signed off first, then the ECO revision made from it.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; --release, which cannot
+# be given with it, applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff:

@@ -59,6 +59,10 @@ r16   eebec31    sign-off   +0.019     0         +0.040       0         0     2,
 r17   ed14301    final      -0.092     -0.21     +0.031       0         0     2,236,287     r17_functional_eco.rst
 r17   ed14301    sign-off   +0.019     0         +0.040       0         0     2,236,287     r17_functional_eco.rst
 r18   887bd6b    final      -0.092     -0.21     +0.031       0         0     2,235,400     r18_clean_rebuild.rst
+r19   bd68953    final      -0.092     -0.21     +0.031       0         0     2,235,400     r19_release.rst
+r19   bd68953    sign-off   +0.019     0         +0.040       0         0     2,235,400     r19_release.rst
+r19   bd68953    final      -0.092     -0.21     +0.031       0         0     2,236,287     r19_release.rst
+r19   bd68953    sign-off   +0.019     0         +0.040       0         0     2,236,287     r19_release.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).
@@ -66,6 +70,9 @@ The r17 rows are the ECO revision. Its final row is the extracted timing
 of its hand-off stage, the flow's figure for the ECO database. The r18
 row is the base of a clean rebuild, whose layouts equal those of r16 and
 r17.
+The r19 rows are release 1.0, from a clean checkout: the first two are
+the base revision, the last two the ECO revision, each signed off with
+the release bars.
 r02 ran at 8 taps, every later run at 6. Runs r02 to r04 were made before
 the flow was committed, at the RTL of the commit named, and their full
 reports were not kept. Their figures are the report lines quoted in

@@ -22,10 +22,10 @@ the routed base database (specification, section 8).
 The table compares the specification's targets with the measured
 figures of both revisions. Timing is sign-off's, with 5% derates and
 extracted parasitics, unless the row says otherwise. The figures come
-from run r16 (base, sign-off at commit eebec31) and run r17 (ECO stages
-of commit 08e1294, sign-off at commit ed14301).
+from run r19, the release run at commit bd68953 (section Release 1.0),
+and equal those of runs r16 and r17.
 
-| Target | Specification | `bbf` (r16) | `bbf_eco` (r17) |
+| Target | Specification | `bbf` (r19) | `bbf_eco` (r19) |
 |---|---|---|---|
 | Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.019 ns (func, slow) | +0.019 ns |
 | AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.93 ns in the flow's extracted report | +8.93 ns |
@@ -49,7 +49,7 @@ of commit 08e1294, sign-off at commit ed14301).
 Sign-off times the standard cells with the flow platform's copy of the
 slow Liberty (revision 0.1.3). On the kit's own copy (revision 0.1.4),
 which the flow reads, the same database reads -0.092 ns setup at worst
-(record r17, section 4).
+(record r17, section 4, and the flow's final report in r19).
 
 The die area at freeze is the locked 3:2 outline: the scan-inserted
 standard cells (663,160 um2) and the nine SRAMs (1,355,851 um2) over
@@ -58,47 +58,87 @@ standard cells (663,160 um2) and the nine SRAMs (1,355,851 um2) over
 11.34 um give the 2,437.92 x 1,625.40 um die, 3,962,595 um2
 (specification, section 5.1).
 
+## Release 1.0
+
+Release 1.0 is commit bd68953 (tag `v1.0`), signed off in run r19. A
+fresh clone of that commit, with an empty build folder, built both
+revisions with `make signoff THREADS=8` and signed both off with the
+release bars (`SIGNOFF_FLAGS=--release`):
+
+```
+SIGNOFF PASS bbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS bbf_eco: 31 passed; not applicable: rebuilt, levels, faults
+```
+
+The own checks passed on both final databases (r19). Every figure of
+r19 equals that of runs r16 and r17 and of `runs/signoff.csv`, which
+the release's `record` check compared (20 of 20 figures at each level).
+The layouts, netlists, LEF, Liberty and SDC equal those of r16 and r17
+byte for byte, and the GDS and SPEF apart from their dates. Record r19
+gives the SHA-256 of every hand-off view of both revisions, and the wall
+time of each stage: 105 minutes to build both revisions and 24 to sign
+them off.
+
+Two things about the run are written down in r19. The first call of
+`make signoff`, with `--release --record`, built every stage, but both
+sign-off commands stopped with `SIGNOFF ERROR`, since the tool takes
+those two flags only in separate runs; the second call, with
+`--release` alone, found every stage up to date and ran the sign-off
+and the own checks. At a release of over 10,000 cells the DRC deck
+leaves out the kit's extra rules; runs r16 and r17 ran them on GDS files
+equal to the release's apart from their dates, with no violation.
+
+Closed at release 1.0 (r19): every check of sign-off at both levels,
+with the release bars; the own checks (floorplan 23 of 23, insertion
+delay 2.622 ns against 2.7 ns, every SRAM clock lead within 0.6 to 0.9
+ns, scan 10 of 10 chains, reset 6 of 6 outputs); the functional ECO
+within its limits (48 added in sign-off's count, 0 moved); the hand-off
+views of both revisions.
+
+Open at release 1.0 (r19):
+
+- The setup margin is thin, +0.019 ns in sign-off in both revisions, and
+  on the kit's newer Liberty, which the flow reads, the worst path misses
+  by 0.092 ns (the flow's final report in r19).
+- The Liberty abstract is optimistic on the inputs by the derate (up to
+  0.13 ns at the slow corner) and on output hold by up to 0.25 ns
+  (integration notes, section 8).
+- The `gains` run of the bench locks the bus clock to the core clock.
+- No test patterns were generated and no fault coverage was measured.
+- Density was not checked in any run, and the release left out the
+  kit's extra DRC rules (run clean in r16 and r17).
+
 ## Status
 
-Both revisions are signed off. The figures come from runs r16
-(base, sign-off at commit eebec31) and r17 (ECO, ECO stages of commit
-08e1294 and sign-off at commit ed14301).
-
-- Base `bbf`, run r16: every stage rebuilt from an empty build folder on
-  eight threads gave the database of run r15, and `signoff run
-  signoff/bbf.toml` in full, both modes and every corner, with the
-  completed lock ended with `SIGNOFF PASS bbf: 29 passed; not
-  applicable: frozen, rebuilt, levels, faults, record`. The own checks
-  passed on the final database.
-- ECO `bbf_eco`, run r17: the ECO stages on the r16 database added 42
-  gates, 6 buffers and 32 antenna diodes and moved no cell, and `signoff
-  run signoff/bbf_eco.toml` in full ended with `SIGNOFF PASS bbf_eco: 30
-  passed; not applicable: rebuilt, levels, faults, record`, with the
-  frozen check holding ports, clock tree, placement and pins. The own
-  checks passed on the ECO database.
+Both revisions are signed off, at release 1.0 (run r19, commit
+bd68953). Runs r16 (base, sign-off at commit eebec31) and r17 (ECO, ECO
+stages of commit 08e1294 and sign-off at commit ed14301) signed each
+level off first from its own stages, without the release bars, and gave
+the same figures.
 
 Closed:
 
 - RTL of every unit at full size, `TAPS` = 6, one module per file.
   Reference model, generated cases and the self-checking testbench: 9
   runs pass on the base RTL and 10 on the ECO RTL, and the own test runs
-  the RTL against the model at 7 and 8 taps. The `gains` run places a bus write between two chosen bunches and
-  catches the last surviving mutant (30 of 30 caught).
+  the RTL against the model at 7 and 8 taps. The `gains` run places a
+  bus write between two chosen bunches and catches the last surviving
+  mutant (30 of 30 caught).
 - Function in sign-off: bench, coverage 99.0% of lines and 98.9% of
   branches, mutants 30 of 30 and control mutants 20 of 20, gate-level
   simulation of the synthesized and final netlists, equivalence and the
-  RTL match, for both revisions.
+  RTL match, for both revisions (r19).
 - Floorplan by query (3:2 outline at 52.10% starting utilization, lane
   bands, SRAM rows facing their logic, pins by edge, ECO regions under
   each SRAM 2), power grid, scan chains stitched by location, and the own
   floorplan check (23 of 23).
 - Clock tree to the plan: insertion delay 2.622 ns against 2.7 ns on the
   extracted final database, every SRAM clock 0.6 to 0.9 ns ahead of its
-  registers, port register skew 0.152 ns (own check).
+  registers, port register skew 0.152 ns (own check, r19).
 - Timing in both modes at the slow, typical and fast corners with
   extracted parasitics: setup +0.019 ns and hold +0.040 ns at worst in
-  the base revision, and the same in the ECO revision, whose slot-state
-  update paths keep at least 0.985 ns (run r17).
+  both revisions (r19). The ECO revision's slot-state update paths keep
+  at least 0.985 ns (r17, repeated in r19).
 - Routing with no violation and no antenna net, DRC (0 violations) and
   LVS in sign-off, for both revisions.
 - Static IR drop 0.83% (9.98 mV) at 97.1 mW in the base revision, with the
@@ -114,30 +154,31 @@ Closed:
 - Hand-off views of both revisions (`make handoff`): GDS, LEF, Liberty at
   three corners, netlists with and without supply pins, SPEF and mode SDC
   that loads without the sign-off tool's helper and gives the project's
-  port slacks within 0.4 ps.
+  port slacks within 0.4 ps. Their SHA-256 sums at release 1.0 are in
+  record r19.
+- One `make signoff` from a clean checkout through both revisions, with
+  the release bars (r19).
 
 Open:
 
-- Release 1.0 is not made, and no single `make signoff` has yet run from
-  a clean checkout through both revisions. Each level passed from its own
-  stages (runs r16 and r17), and the ECO stages of r17 ran in the r16
-  build folder. A clean checkout of commit 887bd6b rebuilt both layouts
-  with DEF and netlists equal byte for byte to the signed-off ones (run
-  r18), but the sign-off runs were not repeated on it. The release run is `make signoff SIGNOFF_FLAGS="--release
-  --record"` from a clean checkout at the release commit, about four
-  hours on eight threads.
 - The setup margin is thin (+0.019 ns in sign-off), and on the kit's
   newer Liberty, which the flow reads, the worst path misses by 0.092 ns.
   It is the register bank's staged-coefficient read, whose tap select
-  goes out to a lane and back, in both revisions (runs r15 to r17).
+  goes out to a lane and back, in both revisions (runs r15 to r19).
 - The `gains` run locks the bus clock to the core clock, so in that run
   `hclk` has the core clock's period rather than 20 ns.
 - `signoff run --early` on the ECO's synthesized netlist lists one open
   item: `scan_out` is tied low before the chains are stitched, so its
-  `set_max_delay` matches no path there (`signoff/pending`).
-- The Liberty abstract agrees with flat timing within 0.13 ns on setup but
-  is optimistic by up to 0.25 ns on output hold at the slow corner
-  (integration notes, section 8).
+  `set_max_delay` matches no path there (`signoff/pending`). The whole
+  runs judge the final database in full.
+- The Liberty abstract agrees with flat timing within 0.13 ns on setup,
+  which is the derate that its input arcs lack, but is optimistic by up
+  to 0.25 ns on output hold at the slow corner (integration notes,
+  section 8).
+- No test patterns were generated and no fault coverage was measured;
+  shift mode was timed and each chain flushed in simulation.
+- Density was not checked, and the release run left out the kit's extra
+  DRC rules (run in r16 and r17).
 
 ## Layout of the repository
 
@@ -182,3 +223,6 @@ the ECO revision from the base database and signs that off in the same
 way (`signoff-base`, then `signoff-eco`). Stages redo only when their
 inputs' content changes. Every stage of both flows must run with the same
 `THREADS` (8), since the thread count is part of each stage's inputs.
+`SIGNOFF_FLAGS=--release` applies the release bars, as in run r19.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; sign-off takes it only
+in a run without `--release`.
