@@ -10,31 +10,31 @@ r19: release 1.0, both revisions signed off at one commit
 1. Run
 ======
 
-The release commit is bd68953. A fresh clone of it, with its ``build``
-folder linked to a new, empty folder, ran ``make signoff THREADS=8`` in
-two calls:
+The release commit is bd68953 (tag ``v1.0``). Two fresh clones of it,
+each with its ``build`` folder linked to a new, empty folder, ran ``make
+signoff THREADS=8``.
 
-- The first call, with ``SIGNOFF_FLAGS="--release --record"``, built
-  every stage of both revisions: the base revision to its final
-  database, GDS and hand-off views, then the ECO sources, synthesis and
-  the ECO stages on that database, and the ECO revision's views. Both
-  sign-off commands stopped at once with ``SIGNOFF ERROR: CI and
-  releases compare figures with the record; write it in a run of your
-  own``, since the tool does not take ``--release`` and ``--record``
-  together. The own checks ran and passed on both databases.
-- The second call, with ``SIGNOFF_FLAGS=--release``, found every stage
-  up to date and ran the two sign-off runs, the ECO report and the own
-  checks. It ended with exit status 0.
-
-A start of the second call in the clone's first folder was stopped after
-two minutes, because the lock check read "not applicable": that folder
-had no copy of the specification's locked files one level up, where the
-tool looks for them. The clone was moved beside them, with its build
-folder, and the second call started again there. Its lock check then
-compared 2 of 2 items (base) and 1 of 1 (ECO).
+- The release run, in the second clone, was one call of ``make signoff
+  THREADS=8 SIGNOFF_FLAGS=--release``. It built every stage of both
+  revisions, signed both off with the release bars, ran the ECO report
+  and the own checks, and ended with exit status 0 after 133 minutes.
+  Its first six minutes ran beside a CI run of the project.
+- The first clone was started with ``SIGNOFF_FLAGS="--release
+  --record"``. It built every stage of both revisions, but both sign-off
+  commands stopped at once with ``SIGNOFF ERROR: CI and releases compare
+  figures with the record; write it in a run of your own``, since the
+  tool does not take ``--release`` and ``--record`` together. A second
+  call in that clone with ``--release`` alone found every stage up to
+  date and passed both levels with the same verdicts, figures and views
+  as the release run. A start of that call before the clone was moved
+  read "not applicable" in the lock check, because its folder had no
+  copy of the specification's locked files one level up, where the tool
+  looks for them; it was stopped after two minutes, and the clone was
+  moved beside them with its build folder.
 
 The record of figures, ``runs/signoff.csv``, was not renewed, since the
-release compares the run with it (section 3).
+release compares the run with it (section 3). The figures, sums and
+times below are those of the release run unless a line says otherwise.
 
 2. Verdicts
 ===========
@@ -51,11 +51,11 @@ the most items and those that changed from run r16):
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  bench        13 of 13 items passed, 11 s
-   PASS  mutants      2 of 2 items passed, 75 s
-   PASS  slack        39 of 39 items passed, 84 s
-   PASS  gatesim      18 of 18 items passed, 123 s
-   PASS  lvs          10 of 10 items passed, 523 s
-   PASS  drc          3 of 3 items passed, 547 s
+   PASS  mutants      2 of 2 items passed, 74 s
+   PASS  slack        39 of 39 items passed, 88 s
+   PASS  gatesim      18 of 18 items passed, 129 s
+   PASS  lvs          10 of 10 items passed, 526 s
+   PASS  drc          3 of 3 items passed, 532 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
            note: density was not checked
    PASS  record       20 of 20 items passed, 0 s
@@ -65,11 +65,11 @@ Excerpts of the ECO run:
 ::
 
    PASS  lock         1 of 1 items passed, 0 s
-   PASS  bench        14 of 14 items passed, 11 s
-   PASS  frozen       6 of 6 items passed, 213 s
-   PASS  slack        39 of 39 items passed, 110 s
-   PASS  lvs          10 of 10 items passed, 584 s
-   PASS  drc          3 of 3 items passed, 595 s
+   PASS  bench        14 of 14 items passed, 10 s
+   PASS  frozen       6 of 6 items passed, 180 s
+   PASS  slack        39 of 39 items passed, 80 s
+   PASS  lvs          10 of 10 items passed, 526 s
+   PASS  drc          3 of 3 items passed, 535 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
            note: density was not checked
    PASS  goals        5 of 5 items passed, 0 s
@@ -129,11 +129,14 @@ Latency, throughput (bench)  9 cycles, 3      9, 3             9 cycles, 3
 
 The flow's own final report (``bbf/reports/6_final_timing.txt``) read
 -0.092 ns setup and +0.031 ns hold on the kit's newer Liberty, as in run
-r16. Every report file of both builds equals the one of runs r16 and
-r17, byte for byte, the ECO region pictures too.
+r16. Every report file of both revisions, in both clones, equals the one
+of runs r16 and r17, byte for byte, the ECO region pictures too.
 
 4. Files against runs r16 and r17
 =================================
+
+The files of both clones were compared with those of runs r16 and r17,
+and with each other.
 
 ==============================  ============================================
 File                            Result
@@ -160,40 +163,41 @@ difference in a copy with one changed byte, and failed on an empty file.
 ============
 
 Eight threads on a machine of 15 cores and 47 GB. Times are from the
-files each stage wrote, and each is rounded on its own.
+files each stage wrote, and each is rounded on its own. The release
+run's first six minutes, through detailed placement and the clock tree,
+shared the machine with a CI run of the project, and its global routing
+took 5 minutes longer than the first clone's.
 
-=================================================  ===========
-Stage                                              Minutes
-=================================================  ===========
-Synthesis                                          0.5
-Floorplan: init, scan flip-flops, outline, grid    0.2
-Global placement, scan stitching, detailed place   4.3
-Clock trunk and tree                               2.3
-Global route with its repairs                      26.1
-Detailed route with its antenna rounds             40.4
-Extraction and timing ECO                          7.3
-Final database and GDS                             0.5
-Base hand-off views and SDC check                  4.5
-Own checks, base (first call)                      1.2
-ECO sources, synthesis and patch                   0.8
-ECO stage: routing, final database, GDS            10.4
-ECO hand-off views and SDC check                   4.6
-ECO report and own checks (first call)             1.8
-First call in all                                  104.7
-Sign-off, ``bbf``                                  9.2
-Own checks, base                                   1.4
-Sign-off, ``bbf_eco``                              10.1
-ECO report and own checks                          2.8
-Second call in all                                 23.6
-=================================================  ===========
+=================================================  =========  ===========
+Stage                                              Release    First clone
+=================================================  =========  ===========
+Synthesis                                          0.6        0.5
+Floorplan: init, scan flip-flops, outline, grid    0.2        0.2
+Global placement, scan stitching, detailed place   5.5        4.3
+Clock trunk and tree                               2.9        2.3
+Global route with its repairs                      31.6       26.1
+Detailed route with its antenna rounds             40.5       40.4
+Extraction and timing ECO                          8.0        7.3
+Final database and GDS                             0.6        0.5
+Base hand-off views and SDC check                  4.0        4.5
+Sign-off, ``bbf``                                  10.0       9.2
+Own checks, base                                   1.3        1.4
+ECO sources, synthesis, patch, routing and GDS     11.8       11.2
+ECO hand-off views and SDC check                   3.7        4.6
+Sign-off, ``bbf_eco``                              10.0       10.1
+ECO report and own checks                          2.5        2.8
+In all                                             132.9      104.7, 23.6
+=================================================  =========  ===========
 
-The two sign-off runs took 9 and 10 minutes against 38 and 40 in runs
-r16 and r17, since the release leaves out the extra DRC rules.
+The first clone's totals are its two calls; the own checks ran in each,
+and its stopped start is left out. The two sign-off runs took about 10
+minutes each against 38 and 40 in runs r16 and r17, since the release
+leaves out the extra DRC rules.
 
 6. Hand-off views
 =================
 
-SHA-256 of every view, as ``make handoff`` wrote it in this run. The
+SHA-256 of every view, as the release run wrote it. The
 SPEF and GDS carry the time they were written, so a rebuild gives other
 sums for them and the same for every other view.
 
@@ -201,16 +205,16 @@ sums for them and the same for every other view.
 
 ::
 
-   c9e93f997c60675ca90ae2846d49b80d1ab4444f644c6925a47133d926cb3e23  bbf.gds
+   d6776fcecb769bdb86b20bcbf63b860ee2b7d5aef366aeda8d0d008fc9c6fc32  bbf.gds
    f80a92afb732e046de3260b11f18f4fffad8909eccc772b5e51b116b0a539e5d  bbf.lef
    9e7471d2fa6578cbff1f85289e38d99de7798acbf9319201d0d746b32af724f7  bbf_slow.lib
    36990148f4f9de4d11657a420f1efd548439ab1c2799db318173abe5426e57d8  bbf_typ.lib
    1ccd4fd86f42208b6b5b7bc2798d30f26667b2728e8c0fa1bb8c7c591b6bd315  bbf_fast.lib
    28c0c390c24cd3105a16925c037da58690010e108ba26945f26d12963ca6c6f9  bbf.v
    1fb8a15c8dc59696b8f37b88fd9ffedec0ff8f06c3d031d83497bcfd77ad0333  bbf_pg.v
-   c5c09038d18b3c4bc796dfd8089b6461c3b2b4cb178202c37e69c5ad0669e48f  bbf_slow.spef
-   54fc5c512cee66c55c323923298a0e5405f7a16632be77788ee73421c4232488  bbf_typ.spef
-   1310a953d8b0342a9f21f298695e1e182adda761a58d8d3de375595685daa91c  bbf_fast.spef
+   c7aa59683ebba5da7d8e64511587c6703b653c62d752b71f197fbe4dee402430  bbf_slow.spef
+   6a4926cb7536ac399544e22e01a0dd5c9fb14f576b188c7ec901db7f64aef86b  bbf_typ.spef
+   7a846e5ec72beb0cf0cfb3d95afa03ceb75c4c855b2a75fbcbac0094c54e8010  bbf_fast.spef
    7844ebab68132fa56625158b0679899b3f2786a894607087cb8d7708485b01cf  bbf_func.sdc
    bee17cdb14482f503574319a374c480e6e476983e266c4375fafc8aaa1377ce0  bbf_shift.sdc
 
@@ -218,16 +222,16 @@ sums for them and the same for every other view.
 
 ::
 
-   73bd9db7d7a72209b13d8c50b36c59e92c94509cd9575b9e4ffc5b092a2e7427  bbf_eco.gds
+   185e55230e34ebab33c06fa15c92827138963c3a5a1fb739ad29f865e5e33ce7  bbf_eco.gds
    f80a92afb732e046de3260b11f18f4fffad8909eccc772b5e51b116b0a539e5d  bbf_eco.lef
    ba0fcc4c396a869fbe35665b094c067588463ad6e3a7b4f45a44762e01aa89d8  bbf_eco_slow.lib
    da2a62d082a0c89b87598fd39eab168bf12112da4e90824f6e51cf1a8b6d3065  bbf_eco_typ.lib
    74f3167e60fba42885f074e63f2b016ade95783113ae27113bad0c3346b43d8d  bbf_eco_fast.lib
    f825c0293ca56c2165e22ac7a13202fe7cae5008351974e49c3dec8abd5eb452  bbf_eco.v
    f81abcd4ad75221f8de8f4f70d8d2cf5a66963d3e0730dd290656567c57a5d22  bbf_eco_pg.v
-   4e0d2f0df0f6697034344a17cf6f3bb6bfc40f5fe06cd09aad43c7893c72f1a3  bbf_eco_slow.spef
-   23060dbe650cd9be1fcc56aa3b4600caa27003590d76042e6c2af1abe278ef6e  bbf_eco_typ.spef
-   ff1a8ba6d862ce1020e6efe8090f434c03791bc3f5796f5a0e5542513e15fabc  bbf_eco_fast.spef
+   71dbc7b8293cda5c0bdac40e8b268d645819fcc40c6596ad16d7e5ec8313e968  bbf_eco_slow.spef
+   22286a65efa21e41906d1bb599e86d344a1221c9c2b37e6313d1b31e88f0b1dc  bbf_eco_typ.spef
+   634c0809492f0da279f64f8ba03f17a8595005cb0d476357c8c4326e54ab52cd  bbf_eco_fast.spef
    bacc6b2dd50366d143ba7bd8a52907440116a670e99ecb3d6934ab71fbe2845a  bbf_eco_func.sdc
    fe32f828b713b19cc90b75e0cb72acec4549b9c284f35d32d8498d8083c6ea4b  bbf_eco_shift.sdc
 
@@ -245,9 +249,8 @@ drawn again. The ECO regions are in the pictures of record r17.
 
 - The kit's extra DRC rules were not run in this run (section 2), and
   density was not checked in any run.
-- The two sign-off runs ran in a second ``make signoff`` call on the
-  build of the first, after the first call's sign-off commands stopped
-  at the flag error (section 1).
+- ``--record`` cannot be given with ``--release``, so the release run
+  did not renew ``runs/signoff.csv`` (section 1).
 - The open items of the README stand as they were: the +0.019 ns setup
   margin, and the 0.092 ns miss on the kit's newer Liberty; the timing
   abstract's optimism at inputs and at output hold; the bus clock of the
