@@ -37,8 +37,9 @@ File                       Content
 ``REV.gds``                the routed block, streamed with KLayout
 ``REV.lef``                abstract with pins, obstructions and the TopMetal1
                            supply pins
-``REV_slow.lib`` and so    Liberty timing abstract at the slow, typical and
-on                         fast corners, each written in a session of its own
+``REV_MODE_CORNER.lib``    Liberty timing abstract of each mode (``func``,
+                           ``shift``) and corner (``slow``, ``typ``,
+                           ``fast``), six for each revision (section 8)
 ``REV.v``                  final Verilog netlist, scan stitched
 ``REV_pg.v``               the same netlist with supply pins, for the chip's LVS
 ``REV_slow.spef`` and so   extracted parasitics at each corner
@@ -219,52 +220,144 @@ are held off. In functional operation ``scan_en``, ``test_mode`` and
 8. Timing abstract
 ==================
 
-The Liberty abstract was compared with flat timing of the final netlist
-on its SPEF at each corner. Both sessions used the same plain
-constraints, the clocks with every port budget at 0, so each slack is an
-arc of the block: the input slacks are the period less the setup time
-(or the hold time), and the output slacks are the period less the clock
-to output (or the clock to output at hold).
+Each revision has six Liberty views, one for each mode and corner, named
+``REV_MODE_CORNER.lib`` with a library of the same name and the cell
+``bbf``. Each view's comment names the standard-cell Liberty files and
+revisions that it was built from. The functional views carry every port
+with a clocked budget in the functional SDC, and the shift views every
+port with a clocked budget in the shift SDC, at that mode's clock
+periods. The table lists the arcs.
 
-The table gives the base revision's arcs. The ECO revision's agree with
-them within 1 ps, since the ECO touches no path to a port.
+=========  ========================================  =====  ==========================
+Mode       Ports                                     Clock  Arcs
+=========  ========================================  =====  ==========================
+func       ``sample_*``, ``event_*``                 clk    setup, hold
+func       ``kick_*``                                clk    clock to output, late and
+                                                            early
+func       ``hsel``, ``haddr``, ``htrans[1]``,       hclk   setup, hold
+           ``hwrite``, ``hsize``, ``hwdata[15:0]``,
+           ``hready``
+func       ``hresetn``                               hclk   recovery, removal
+func       ``hrdata``, ``hreadyout``, ``hresp``      hclk   clock to output
+shift      ``scan_in[0:8]``                          clk    setup, hold
+shift      ``scan_in[9]``                            hclk   setup, hold
+shift      ``scan_out[0:8]``, ``kick_*``             clk    clock to output
+shift      ``scan_out[9]``, ``hrdata``,              hclk   clock to output
+           ``hreadyout``, ``hresp``
+=========  ========================================  =====  ==========================
 
-========  ======  ======  ==========  ==========  ==========
-Ports     Check   Corner  Flat        Abstract    Difference
-========  ======  ======  ==========  ==========  ==========
-sample    setup   slow    8.950       9.072       +0.122
-sample    hold    slow    -1.449      -1.358      +0.091
-kick      setup   slow    5.960       5.969       +0.008
-kick      hold    slow    2.109       2.362       +0.254
-AHB in    setup   slow    18.183      18.307      +0.124
-AHB in    hold    slow    -0.173      -0.133      +0.041
-AHB out   setup   slow    18.151      18.128      -0.023
-AHB out   hold    slow    1.058       1.235       +0.177
-sample    setup   typ     8.823       8.900       +0.077
-kick      hold    typ     1.335       1.500       +0.165
-sample    setup   fast    8.759       8.811       +0.052
-sample    hold    fast    -0.651      -0.609      +0.042
-kick      setup   fast    7.423       7.428       +0.005
-kick      hold    fast    0.909       1.025       +0.116
-AHB out   hold    fast    0.445       0.522       +0.076
-========  ======  ======  ==========  ==========  ==========
+Every arc is measured on the final netlist with its SPEF. The timing uses
+the mode's SDC up to its port budgets: the clocks, propagated, the case
+analysis, the crossing bounds and the 5% derates (0.95 early, 1.05 late,
+on cell and net delays alike). Every budget of the table's ports is set
+to 0, so the slack at each port is an arc of the block. The setup and
+recovery values are the period less the port's late slack, the hold and
+removal values are the negated early slack, and the clock-to-output
+values are the late and early arrivals at the port. Each arc is
+measured for a rising and a falling port, and with the clock's delay
+through the tree included, so each view has a clock pin with a real
+latency, with no ideal clock behind it. The insertion delays of
+``clk`` and ``hclk`` are given as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs for a chip's clock tree builder.
 
-A negative input hold slack with a budget of 0 is the hold time that the
-port asks for, which the specification's budgets cover. The flat session
-applies the SDC's 5% derates. Without them the input arcs agree exactly,
-so the abstract's input arcs carry no derate, while its clock-to-output
-arcs carry the late derate in both the max and the min arc. The abstract is therefore
-optimistic on the inputs by the derate (up to 0.13 ns at the slow
-corner) and on the output hold by up to 0.25 ns, and a chip timed on it
-should keep that margin on the ports or be timed flat. The full tables
-are in ``build/REV/reports/abstract``, written by ``make abstract-check``
-(with ``VIEW=bbf_eco VIEW_BUILD=build/bbf_eco VIEW_STAGE=7_final`` for the
-ECO revision).
+The tables are two-dimensional. The setup and hold tables are indexed by
+the transition at the clock pin and at the data pin, and the
+clock-to-output tables by the transition at the clock pin and the load
+on the output. The index points are those of the standard cells' own
+tables, between which the cells' delays are linear:
 
-The abstract leaves out what a top-level timing run cannot see through
-it: the paths inside the block, the crossings between ``clk`` and
-``hclk`` inside the bridge (bounded by ``set_max_delay`` in the block's
-SDC), and the scan paths, since the views are written in functional mode.
+==========================  ==============================================
+Axis                        Index points
+==========================  ==============================================
+Clock pin transition, ns    0.0186, 0.0966, 0.174, 0.3294, 0.6408
+Data pin transition, ns     0.0186, 0.0966, 0.174, 0.3294, 0.6408, 1.263
+Output load, pF             0.001, 0.0234, 0.039, 0.0648, 0.108, 0.18
+==========================  ==============================================
+
+Each index point is timed in a session of its own, with the transitions
+and the load set before the first timing. In a session that changed a
+port's load or a clock transition after its first timing, some delays
+of nets with parasitics kept their old values (a 0.15 pF load stayed in
+place after 25 fF was set), and measuring a net's capacitance before its
+load was set moved a clock-to-output delay by 0.02 ns.
+
+A view cannot be more optimistic than the block's own timing at its
+index points, and the margins below keep it so between them:
+
+- Each point is timed with both standard-cell revisions, the kit's
+  (0.1.4, which the flow reads) and the flow platform's (0.1.3, which
+  sign-off reads). Each table entry is the later of the two for setup,
+  hold and late delays, and the earlier for early delays.
+- Each table gets a margin toward the safe side for linear
+  interpolation, from the largest second difference along each axis.
+  Every value is rounded outward to 0.01 ps.
+- Each output has a late arc and an early arc. The early arc carries
+  ``min_delay_flag``, and the two arcs carry different ``sdf_cond``
+  strings, since a reader that finds two unconditional arcs between the
+  same pins keeps only one. A timer then takes the late arc for max
+  paths and the early arc for min paths.
+- An input's capacitance is the port net's, wire and pins, with a range
+  from half its pins' capacitance to the whole net. A driver into a
+  lumped load is slower than into the same net's RC model, so the range
+  starts below the pins. A driver of the pin is then slower in max paths
+  and faster in min paths than it is on the real net.
+
+The views also carry the limits that a chip's checks read. The data
+inputs have a max transition of 1.263 ns and the clocks of 0.6408 ns,
+the last index points. Each output has a max capacitance of 0.18 pF, the
+last index point, which leaves its driving cell within its own limit.
+
+The views leave out what a chip's timing cannot see through them: the
+paths inside the block, the crossings between ``clk`` and ``hclk`` inside
+the bridge, and the ports without a clocked budget in the mode, which
+carry their capacitance alone. These are ``rst_n`` (bounded by
+``set_max_delay``), ``scan_en`` and ``test_mode`` (held by case
+analysis), ``scan_in`` in the functional mode (held low), ``scan_out``
+in the functional mode and the functional inputs in the shift mode
+(bounded by ``set_max_delay``). The inputs ``htrans[0]`` and
+``hwdata[31:16]`` reach no cell, since every register is 16 bits wide
+or less and ``htrans[1]`` alone tells an active transfer from an idle
+one. The views carry no clock uncertainty, so the chip's own applies.
+The arcs already carry the block's derates, so a chip that derates the
+block's instance as well counts them twice, which is safe but
+pessimistic by up to 5% of each clock-to-output delay. Setting the
+instance's derate to 1.0 avoids that.
+
+At the SDC's port driver the setup and recovery arcs of the slow and
+typical views are up to 0.091 ns pessimistic, and every other arc of
+either revision is within 0.05 ns (run r20). The excess comes from the
+clock pin's capacitance range. The capture clock of a setup or recovery
+check is an early path, which the view drives into half the clock net's
+capacitance, so its edge arrives earlier and sharper than on the real
+net, most of all on ``hclk``, whose net is 33 fF with 24 fF of wire. At
+the slow transition, where the clock pin has no driver, the same arcs
+are within 0.044 ns.
+
+``make abstract-check`` compares every port bit of the six views of a
+revision with flat timing of the final netlist on its SPEF, in both
+modes and at all three corners (``VIEW=bbf_eco VIEW_BUILD=build/bbf_eco
+VIEW_STAGE=7_final`` for the ECO revision). Both sessions set every
+budget of the table's ports to 0. The flat session reads the SDC's
+derates and each standard-cell revision in turn, and the lower of the
+two slacks is compared. The view is timed in a wrapper with no derate,
+since its arcs carry them. Each bit is compared under two conditions,
+each timed in a session of its own:
+
+=========  ================================================================
+Condition  Ports
+=========  ================================================================
+SDC        every input driven by ``sg13g2_buf_2``, every output loaded
+           with 25 fF, as in the block's SDC
+Slow       every input, clocks included, with a 0.5 ns transition, every
+           output loaded with 0.15 pF
+=========  ================================================================
+
+The check fails on any arc of a view that is more optimistic than flat
+timing by more than 1 ps, on any port bit with no path in either session
+other than the 17 inputs that reach no cell, on a missing view or report,
+and on a line that it cannot parse. It writes its table to
+``build/REV/reports/abstract_check.txt``. ``make signoff`` runs it for
+both revisions once their views are built.
 
 9. What was not checked
 =======================
@@ -273,8 +366,11 @@ SDC), and the scan paths, since the views are written in functional mode.
   TopMetal2 grid and the block's share were not analysed together.
 - Shift mode was timed and each chain was flushed in simulation, but no
   test patterns were generated and no fault coverage was measured.
-- The Liberty abstract was compared with flat timing on a few arcs only,
-  at the block's own pins.
+- The Liberty views were read only by the OpenSTA timer inside OpenROAD.
+  They were compared with flat timing bit by bit at the two port
+  conditions of section 8. At other transitions and loads within their
+  tables their safety rests on the margins described there, and no
+  chip was timed on them.
 - The ECO revision's re-injection rule was checked against the reference
   model in the bench, and its netlist was proved equivalent to its RTL. It
   was not run on the FPGA processor, which keeps the base behaviour.

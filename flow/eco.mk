@@ -114,6 +114,7 @@ signoff-eco: $(ECO_BUILD)/7_final.gds $(ECO_BUILD)/1_synth.v
 	failed=0; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) eco-report || failed=1; \
+	$(MAKE) abstract-check VIEW=$(DESIGN)_eco VIEW_BUILD=$(ECO_BUILD) VIEW_STAGE=7_final || failed=1; \
 	$(MAKE) check-clock CHECKS=$(ECO_CHECKS) CLOCK_DB=$(ECO_BUILD)/7_final.odb CLOCK_SPEF=$(ECO_BUILD)/handoff/$(DESIGN)_eco_slow.spef || failed=1; \
 	$(MAKE) check-scan CHECKS=$(ECO_CHECKS) SCAN_DB=$(ECO_BUILD)/7_final.odb || failed=1; \
 	$(MAKE) check-reset CHECKS=$(ECO_CHECKS) RESET_DB=$(ECO_BUILD)/7_final.odb || failed=1; \

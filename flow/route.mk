@@ -90,6 +90,13 @@ VIEW_ENV     = BUILD=$(VIEW_BUILD) REPORTS=$(VIEW_BUILD)/reports HANDOFF=$(HANDO
                FINAL_DB=$(VIEW_DB) VIEW=$(VIEW) STAGE=$(VIEW_STAGE)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
+VIEW_LIBS        = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW)_$(mode)_$(corner).lib))
+ABSTRACT_DIR     = $(VIEW_BUILD)/abstract
+ABSTRACT_VIEWS  ?= $(HANDOFF)
+ABSTRACT_FILES  := flow/scripts/abstract_common.tcl $(SETTINGS) $(SDC_FILES)
+CELL_LIB_slow   := sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ    := sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast   := sg13g2_stdcell_fast_1p32V_m40C.lib
 
 .PHONY: handoff-views
 
@@ -97,7 +104,7 @@ handoff: handoff-views
 	$(MAKE) handoff-views VIEW=$(DESIGN)_eco VIEW_BUILD=$(ECO_BUILD) VIEW_STAGE=7_final
 
 handoff-views: $(HANDOFF)/$(VIEW).gds $(HANDOFF)/$(VIEW).v $(HANDOFF)/$(VIEW)_pg.v $(HANDOFF)/$(VIEW).lef \
-               $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW)_$(corner).lib) \
+               $(VIEW_LIBS) \
                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(VIEW)_$(mode).sdc)
 
 $(HANDOFF)/$(VIEW).gds: $(VIEW_BUILD)/$(VIEW_STAGE).gds
@@ -120,14 +127,32 @@ $(HANDOFF)/$(VIEW).lef: $(VIEW_SIGS)/handoff
 $(HANDOFF)/$(VIEW)_pg.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW)_$(corner).spef): $(HANDOFF)/$(VIEW).lef
 	test -s $@
 
-# Liberty views, one session a corner, since a session that holds both
-# corners gives the fast view the slow clock-to-output
-$(VIEW_SIGS)/timing_model_%: FORCE | $(HANDOFF)/$(VIEW)_%.spef
-	$(call signature,$(HANDOFF)/$(VIEW)_$*.spef flow/scripts/timing_model.tcl $(SETTINGS) $(SDC_FILES),CORNER=$* VIEW=$(VIEW))
+# Liberty views, one for each mode and corner. Each table point of each
+# standard-cell revision is timed in a session of its own, and the view
+# takes the worse of the two revisions on each arc.
+$(VIEW_SIGS)/abstract_tables_%: FORCE | $(HANDOFF)/$(VIEW).lef
+	$(call signature,$(VIEW_DB) $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW)_$(word 2,$(subst _, ,$*)).spef flow/scripts/abstract_char.tcl $(ABSTRACT_FILES),VIEW=$(VIEW))
 
-$(HANDOFF)/$(VIEW)_%.lib: $(VIEW_SIGS)/timing_model_%
-	CORNER=$* $(VIEW_ENV) $(OPENROAD) -no_init -no_splash -exit flow/scripts/timing_model.tcl \
-	    2>&1 | tee $(VIEW_LOGS)/timing_model_$*.log
+$(ABSTRACT_DIR)/%/tables: $(VIEW_SIGS)/abstract_tables_%
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for cells in kit platform; do for clock in 0 1 2 3 4; do for position in 0 1 2 3 4 5; do \
+	    echo $$cells $$clock $$position; done; done; done | \
+	    xargs -P $(THREADS) -n 3 sh -c 'name=$$0_$$1_$$2; \
+	        MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CELLS=$$0 CLOCK_POSITION=$$1 POSITION=$$2 \
+	        WORK=$(@D)/sdc_$$name DATA=$(@D)/$$name.txt THREADS=1 $(VIEW_ENV) \
+	        $(OPENROAD) -no_init -no_splash -exit flow/scripts/abstract_char.tcl > $(@D)/$$name.log 2>&1 \
+	        || { echo "abstract: session $$name of $(VIEW) $* failed"; exit 255; }'
+	ls $(@D)/*.txt > $@
+
+$(VIEW_SIGS)/abstract_liberty_%: FORCE | $(ABSTRACT_DIR)/%/tables
+	$(call signature,$(ABSTRACT_DIR)/$*/tables $(shell cat $(ABSTRACT_DIR)/$*/tables 2>/dev/null) flow/scripts/abstract_liberty.py,VIEW=$(VIEW))
+
+$(HANDOFF)/$(VIEW)_%.lib: $(VIEW_SIGS)/abstract_liberty_%
+	$(PYTHON) flow/scripts/abstract_liberty.py $(shell cat $(ABSTRACT_DIR)/$*/tables) --out $@.new --lef $(HANDOFF)/$(VIEW).lef \
+	    --cell-libs $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$(CELL_LIB_$(word 2,$(subst _, ,$*))) \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(CELL_LIB_$(word 2,$(subst _, ,$*)))
+	mv $@.new $@
 
 # Mode SDC with the measured clock arrivals, which loads without the
 # sign-off tool's helper, and its port slacks against the project's SDC
@@ -145,18 +170,30 @@ $(HANDOFF)/$(VIEW)_%.sdc: $(VIEW_SIGS)/handoff_sdc_%
 	    $(OPENROAD) -no_init -no_splash -exit flow/scripts/handoff_sdc_check.tcl 2>&1 | tee -a $(VIEW_LOGS)/handoff_sdc_check_$*.log
 	mv $@.new $@
 
-# Arcs of the Liberty abstract against flat timing of the final netlist
+# Every port bit of each view against flat timing of the final netlist,
+# in each mode and corner, at the SDC's port driver and load and at a
+# slow transition with a heavy load. ABSTRACT_VIEWS names another folder
+# of views to check.
 .PHONY: abstract-check
 
 abstract-check: handoff-views
+	rm -rf $(VIEW_BUILD)/reports/abstract
 	mkdir -p $(VIEW_BUILD)/reports/abstract
-	for corner in $(HANDOFF_CORNERS); do \
-	    for role in flat abstract; do \
-	        ROLE=$$role CORNER=$$corner CHECK_DIR=$(VIEW_BUILD)/reports/abstract $(VIEW_ENV) \
-	            $(OPENROAD) -no_init -no_splash -exit flow/scripts/abstract_check.tcl \
-	            2>&1 | tee $(VIEW_LOGS)/abstract_$${role}_$$corner.log || exit 1; \
-	    done; \
-	done
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do for condition in sdc slow; do \
+	    for cells in kit platform; do echo flat $$mode $$corner $$condition $$cells; done; done; done; done | \
+	    xargs -P $(THREADS) -n 5 sh -c 'ROLE=$$0 MODE=$$1 CORNER=$$2 CONDITION=$$3 CELLS=$$4 THREADS=1 \
+	        CHECK_DIR=$(VIEW_BUILD)/reports/abstract $(VIEW_ENV) $(OPENROAD) -no_init -no_splash -exit flow/scripts/abstract_check.tcl \
+	        > $(VIEW_BUILD)/reports/abstract/$$0_$$1_$$2_$$3_$$4.log 2>&1 \
+	        || { echo "abstract-check: flat session $$1 $$2 $$3 $$4 failed"; exit 255; }'
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do for condition in sdc slow; do \
+	    echo abstract $$mode $$corner $$condition; done; done; done | \
+	    xargs -P $(THREADS) -n 4 sh -c 'ROLE=$$0 MODE=$$1 CORNER=$$2 CONDITION=$$3 THREADS=1 \
+	        VIEW_LIB=$(ABSTRACT_VIEWS)/$(VIEW)_$$1_$$2.lib CHECK_DIR=$(VIEW_BUILD)/reports/abstract $(VIEW_ENV) \
+	        $(OPENROAD) -no_init -no_splash -exit flow/scripts/abstract_check.tcl \
+	        > $(VIEW_BUILD)/reports/abstract/$$0_$$1_$$2_$$3.log 2>&1 \
+	        || { echo "abstract-check: view session $$1 $$2 $$3 failed"; exit 255; }'
+	$(PYTHON) flow/scripts/abstract_compare.py --dir $(VIEW_BUILD)/reports/abstract --view $(VIEW) \
+	    --out $(VIEW_BUILD)/reports/abstract_check.txt
 
 # ====================================================================
 # Sign-off
@@ -177,6 +214,7 @@ signoff:
 signoff-base: $(BUILD)/6_final.gds $(BUILD)/1_synth.v handoff-views
 	failed=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(notdir $(BUILD)) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) abstract-check || failed=1; \
 	$(MAKE) check-floorplan || failed=1; \
 	$(MAKE) check-clock CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(HANDOFF)/$(DESIGN)_slow.spef || failed=1; \
 	$(MAKE) check-scan SCAN_DB=$(BUILD)/6_final.odb || failed=1; \

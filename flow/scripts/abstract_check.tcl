@@ -1,83 +1,65 @@
 # ====================================================================
-# abstract_check.tcl : Liberty abstract against flat timing
+# abstract_check.tcl : port slacks of the flat block or its view
 # ====================================================================
 
-# Run twice for a corner, in sessions of their own: ROLE=flat times the
-# final netlist on its SPEF, ROLE=abstract times the Liberty view in a
-# wrapper, and the second compares. Both use the same plain constraints,
-# with every port budget at 0, so each slack is an arc of the block.
+# ROLE=flat times the final netlist on its SPEF with one cell revision,
+# ROLE=abstract times the Liberty view in a wrapper. Both read the same
+# zero port budgets, so each slack is an arc of the block. The flat
+# session keeps the SDC's derates, and the view's arcs already carry
+# them, so the wrapper is timed without any.
 set role    $::env(ROLE)
+set mode    $::env(MODE)
 set corner  $::env(CORNER)
-set work    $::env(CHECK_DIR)
 set view    $::env(VIEW)
 set handoff $::env(HANDOFF)
-source [file join [file dirname [file normalize [info script]]] .. settings.tcl]
-set typ_libs [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit_ref/sg13g2_sram/lib/${sram_name}_typ_1p20V_25C.lib]
+set work    $::env(CHECK_DIR)
+source [file join [file dirname [file normalize [info script]]] abstract_common.tcl]
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
+file mkdir $work
 
-# Port groups and the arcs compared
-set groups {
-    sample  {clk  {sample_*}}
-    event   {clk  {event_*}}
-    kick    {clk  {kick_*}}
-    ahb_in  {hclk {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}}
-    ahb_out {hclk {hrdata[*] hreadyout hresp}}
+# Conditions compared: the SDC's port driver and load, and a slow
+# transition on every input with a heavy load on every output. Each is a
+# session of its own, with the load set before the first timing.
+set conditions {
+    sdc  {driver sg13g2_buf_2 load 0.025}
+    slow {transition 0.5 load 0.15}
 }
-
-# Propagated clocks, so that the abstract's clock tree arcs count too
-proc plain_constraints {} {
-    create_clock -name clk  -period 8.525 [get_ports clk]
-    create_clock -name hclk -period 20.0  [get_ports hclk]
-    set_propagated_clock [all_clocks]
-    set_load 0.025 [all_outputs]
-    foreach {name entry} $::groups {
-        lassign $entry clock patterns
-        set ports [get_ports $patterns]
-        if {[get_property [lindex $ports 0] direction] eq "input"} {
-            set_input_delay 0.0 -clock $clock $ports
-        } else {
-            set_output_delay 0.0 -clock $clock $ports
-        }
-    }
-}
-
-proc group_slacks {} {
-    set found {}
-    foreach {name entry} $::groups {
-        lassign $entry clock patterns
-        set ports [get_ports $patterns]
-        set option [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
-        foreach side {max min} {
-            set paths [find_timing_paths $option $ports -path_delay $side -group_path_count 1]
-            if {[llength $paths] == 0} {
-                error "abstract_check: no $side path for $name"
-            }
-            set path [lindex $paths 0]
-            dict set found $name $side [list [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
-        }
-    }
-    return $found
-}
+set condition $::env(CONDITION)
 
 # ====================================================================
-# Flat timing of the final netlist
+# Design
 # ====================================================================
 
 if {$role eq "flat"} {
-    file mkdir $work
+    set cells $::env(CELLS)
+    set tag ${mode}_${corner}_${cells}_$condition
     read_db $::env(FINAL_DB)
-    foreach lib [set ${corner}_libs] {
+    foreach lib [corner_libs $corner $cells] {
         read_liberty $lib
     }
     read_spef $handoff/${view}_$corner.spef
-    plain_constraints
-    set_timing_derate -early 0.95 -cell_delay
-    set_timing_derate -late  1.05 -cell_delay
-    set_timing_derate -early 0.95 -net_delay
-    set_timing_derate -late  1.05 -net_delay
+    read_mode_constraints $mode $work/sdc_$tag
+} else {
+    set tag ${mode}_${corner}_$condition
+    read_liberty [lindex [corner_libs $corner kit] 0]
+    if {![file exists $::env(VIEW_LIB)]} {
+        error "abstract_check: no view $::env(VIEW_LIB)"
+    }
+    read_liberty $::env(VIEW_LIB)
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $handoff/$view.lef
+    read_verilog $work/wrapper_${mode}_${corner}_kit_$condition.v
+    link_design bbf_wrapper
+    read_mode_constraints $mode $work/sdc_$tag
+    set_timing_derate -early 1.0 -cell_delay
+    set_timing_derate -late  1.0 -cell_delay
+    set_timing_derate -early 1.0 -net_delay
+    set_timing_derate -late  1.0 -net_delay
+}
 
-    # Wrapper of the abstract, whose Liberty holds the port buses
+# Wrapper of the view, whose Liberty holds the port buses
+if {$role eq "flat"} {
     set widths {}
     set directions {}
     foreach port [get_ports *] {
@@ -90,7 +72,7 @@ if {$role eq "flat"} {
         dict set widths $name [expr {max($bit, [dict exists $widths $name] ? [dict get $widths $name] : -1)}]
     }
     set names [lsort [dict keys $widths]]
-    set channel [open $work/wrapper_$corner.v w]
+    set channel [open $work/wrapper_$tag.v w]
     puts $channel "module bbf_wrapper ([join $names {, }]);"
     foreach name $names {
         set msb [dict get $widths $name]
@@ -104,44 +86,41 @@ if {$role eq "flat"} {
     puts $channel "    bbf u_block (\n[join $pins ",\n"]\n    );"
     puts $channel "endmodule"
     close $channel
-
-    set channel [open $work/flat_$corner.txt w]
-    puts $channel [group_slacks]
-    close $channel
-    puts "abstract_check: flat timing at $corner written"
-    exit
 }
 
 # ====================================================================
-# The abstract in its wrapper, and the comparison
+# Slacks
 # ====================================================================
 
-foreach lib [set ${corner}_libs] {
-    read_liberty $lib
+set settings [dict get $conditions $condition]
+if {[dict exists $settings transition]} {
+    set_input_transition [dict get $settings transition] [all_inputs]
 }
-read_liberty $handoff/${view}_$corner.lib
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $handoff/$view.lef
-read_verilog $work/wrapper_$corner.v
-link_design bbf_wrapper
-plain_constraints
-set abstract [group_slacks]
+if {[dict exists $settings driver]} {
+    set_driving_cell -lib_cell [dict get $settings driver] [all_inputs]
+}
+set_load [dict get $settings load] [all_outputs]
 
-set channel [open $work/flat_$corner.txt]
-set flat [read $channel]
-close $channel
-
-set report [open $work/abstract_$corner.txt w]
-puts $report "Slack with every port budget at 0, $corner corner, ns"
-puts $report [format "%-8s %-6s %9s %9s %9s  %s" Ports Check Flat Abstract Difference "Flat endpoint"]
-foreach {name entry} $groups {
-    foreach side {max min} {
-        lassign [dict get $flat $name $side] flat_slack endpoint
-        lassign [dict get $abstract $name $side] abstract_slack
-        puts $report [format "%-8s %-6s %9.3f %9.3f %9.3f  %s" $name [dict get {max setup min hold} $side] \
-            $flat_slack $abstract_slack [expr {$abstract_slack - $flat_slack}] $endpoint]
+set output [open $work/${role}_$tag.txt.new w]
+puts $output "session $role $view $mode $corner $condition"
+puts $output "unread [join $unread_inputs { }]"
+report_worst_slack -max
+foreach {name entry} [dict get $port_groups $mode] {
+    set direction [lindex $entry 1]
+    foreach bit [group_ports $mode $name] {
+        set port [get_ports $bit]
+        set option [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach side {max min} {
+            set paths [find_timing_paths $option $port -path_delay $side -group_path_count 1]
+            set slack INF
+            if {[llength $paths] > 0} {
+                set slack [format %.6f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+            }
+            puts $output "slack $name $direction $bit $side $slack"
+        }
     }
 }
-close $report
-puts [exec cat $work/abstract_$corner.txt]
+puts $output "end"
+close $output
+file rename -force $work/${role}_$tag.txt.new $work/${role}_$tag.txt
+puts "abstract_check: $role $view $tag written"

@@ -150,11 +150,19 @@ Closed:
   database, within the limits of 150 instances added and 300 moved (80
   logic instances added with the diodes, 48 in sign-off's count, none
   moved).
-- Hand-off views of both revisions (`make handoff`): GDS, LEF, Liberty at
-  three corners, netlists with and without supply pins, SPEF and mode SDC
-  that loads without the sign-off tool's helper and gives the project's
-  port slacks within 0.4 ps. Their SHA-256 sums at release 1.0 are in
-  record r19.
+- Hand-off views of both revisions (`make handoff`): GDS, LEF, netlists
+  with and without supply pins, SPEF, mode SDC that loads without the
+  sign-off tool's helper and gives the project's port slacks within 0.4
+  ps, and twelve Liberty views, one for each revision, mode and corner
+  (`bbf_func_slow.lib` to `bbf_shift_fast.lib` and `bbf_eco_func_slow.lib`
+  to `bbf_eco_shift_fast.lib`).
+- The Liberty views carry the block's derates on every arc, with late and
+  early clock-to-output arcs, and are never more optimistic than flat
+  timing on either standard-cell revision by more than 1 ps, at every
+  port bit, in both modes and at all three corners, at the SDC's port
+  driver and load and at a slow transition with a heavy load (`make
+  abstract-check`, integration notes, section 8). The release 1.0 views
+  fail that check.
 - One `make signoff` from a clean checkout through both revisions, with
   the release bars, in 133 minutes (r19).
 
@@ -170,10 +178,6 @@ Open:
   item: `scan_out` is tied low before the chains are stitched, so its
   `set_max_delay` matches no path there (`signoff/pending`). The whole
   runs judge the final database in full.
-- The Liberty abstract agrees with flat timing within 0.13 ns on setup,
-  which is the derate that its input arcs lack, but is optimistic by up
-  to 0.25 ns on output hold at the slow corner (integration notes,
-  section 8).
 - No test patterns were generated and no fault coverage was measured;
   shift mode was timed and each chain flushed in simulation.
 - Density was not checked, and the release run left out the kit's extra
@@ -217,9 +221,10 @@ For the ECO revision it builds the patched sources (`make eco-src`), runs
 the patched RTL and runs `signoff run --early` on that netlist.
 
 `make signoff` builds the base revision from a clean checkout to GDS and
-its hand-off views, signs it off in full with its own checks, then makes
-the ECO revision from the base database and signs that off in the same
-way (`signoff-base`, then `signoff-eco`). Stages redo only when their
+its hand-off views, signs it off in full with its own checks and the
+check of its Liberty views against flat timing (`make abstract-check`),
+then makes the ECO revision from the base database and signs that off in
+the same way (`signoff-base`, then `signoff-eco`). Stages redo only when their
 inputs' content changes. Every stage of both flows must run with the same
 `THREADS` (8), since the thread count is part of each stage's inputs.
 `SIGNOFF_FLAGS=--release` applies the release bars, as in run r19.
