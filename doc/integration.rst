@@ -51,8 +51,10 @@ on
 The corners are slow (1.08 V, 125 C, capacitance times 1.12), typical
 (1.20 V, 25 C, nominal) and fast (1.32 V, -40 C, capacitance times 0.88).
 
-Release 1.0 is commit bd68953. Run record r19, section 6, gives the
+Release 1.1 is commit 7115f38. Run record r20, section 7, gives the
 SHA-256 of each view of both revisions as that release run wrote them.
+Release 1.0 (commit bd68953, record r19) had one Liberty view a corner,
+which section 8 replaces.
 The GDS and SPEF carry the time they were written, so a rebuild gives
 other sums for those two and the same sums for every other view;
 ``flow/scripts/gds_compare.py`` compares two GDS files with their dates
@@ -323,15 +325,51 @@ block's instance as well counts them twice, which is safe but
 pessimistic by up to 5% of each clock-to-output delay. Setting the
 instance's derate to 1.0 avoids that.
 
-At the SDC's port driver the setup and recovery arcs of the slow and
-typical views are up to 0.091 ns pessimistic, and every other arc of
-either revision is within 0.05 ns (run r20). The excess comes from the
-clock pin's capacitance range. The capture clock of a setup or recovery
-check is an early path, which the view drives into half the clock net's
-capacitance, so its edge arrives earlier and sharper than on the real
-net, most of all on ``hclk``, whose net is 33 fF with 24 fF of wire. At
-the slow transition, where the clock pin has no driver, the same arcs
-are within 0.044 ns.
+The table gives the result of the check in run r20, over both
+revisions, all three corners and both conditions. The two revisions
+agree within 0.1 ps. No arc of either revision was optimistic. Each
+figure is the flat slack less the view's slack, in ns, for the arc that
+came nearest to flat timing (least pessimism) and for the one farthest
+from it (most pessimism), with its port bit, corner and condition.
+
+=====  ===============  =========  =====  ==========================================  =====  ======================================
+Mode   Ports            Check      Least  Where                                       Most   Where
+=====  ===============  =========  =====  ==========================================  =====  ======================================
+func   sample           hold       0.012  ``sample_2[7]``, fast, slow transition      0.033  ``sample_0[3]``, slow, SDC
+func   sample           setup      0.012  ``sample_0[9]``, fast, slow transition      0.071  ``sample_0[3]``, slow, SDC
+func   event            hold       0.012  ``event_bucket[2]``, fast, slow transition  0.037  ``event_bucket[6]``, slow, SDC
+func   event            setup      0.025  ``event_bucket[3]``, fast, slow transition  0.071  ``event_bucket[7]``, slow, SDC
+func   kick             max delay  0.013  ``kick_0[4]``, fast, slow transition        0.026  ``kick_2[5]``, slow, SDC
+func   kick             min delay  0.000  ``kick_2[7]``, fast, slow transition        0.026  ``kick_2[2]``, slow, SDC
+func   AHB in           hold       0.011  ``hsize[1]``, fast, slow transition         0.032  ``haddr[11]``, slow, SDC
+func   AHB in           setup      0.012  ``hwdata[8]``, fast, slow transition        0.091  ``haddr[10]``, slow, SDC
+func   ``hresetn``      recovery   0.015  ``hresetn``, fast, slow transition          0.086  ``hresetn``, slow, SDC
+func   ``hresetn``      removal    0.011  ``hresetn``, fast, slow transition          0.043  ``hresetn``, slow, SDC
+func   AHB out          max delay  0.011  ``hrdata[9]``, fast, slow transition        0.030  ``hrdata[9]``, slow, slow transition
+func   AHB out          min delay  0.000  ``hrdata[20]``, typ, slow transition        0.057  ``hrdata[9]``, slow, SDC
+shift  kick             max delay  0.013  ``kick_0[4]``, fast, slow transition        0.026  ``kick_2[5]``, slow, SDC
+shift  kick             min delay  0.000  ``kick_2[5]``, fast, slow transition        0.026  ``kick_2[2]``, slow, SDC
+shift  AHB out          max delay  0.011  ``hrdata[9]``, fast, slow transition        0.030  ``hrdata[9]``, slow, slow transition
+shift  AHB out          min delay  0.000  ``hrdata[20]``, typ, slow transition        0.057  ``hrdata[9]``, slow, SDC
+shift  scan in          hold       0.012  ``scan_in[8]``, fast, slow transition       0.028  ``scan_in[7]``, slow, SDC
+shift  scan in          setup      0.012  ``scan_in[5]``, fast, slow transition       0.070  ``scan_in[6]``, slow, SDC
+shift  ``scan_in[9]``   hold       0.011  ``scan_in[9]``, fast, slow transition       0.029  ``scan_in[9]``, slow, SDC
+shift  ``scan_in[9]``   setup      0.019  ``scan_in[9]``, fast, slow transition       0.089  ``scan_in[9]``, slow, SDC
+shift  scan out         max delay  0.012  ``scan_out[4]``, fast, slow transition      0.031  ``scan_out[1]``, slow, slow transition
+shift  scan out         min delay  0.000  ``scan_out[5]``, fast, slow transition      0.029  ``scan_out[3]``, slow, SDC
+shift  ``scan_out[9]``  max delay  0.013  ``scan_out[9]``, fast, slow transition      0.026  ``scan_out[9]``, slow, slow transition
+shift  ``scan_out[9]``  min delay  0.000  ``scan_out[9]``, fast, slow transition      0.053  ``scan_out[9]``, slow, SDC
+=====  ===============  =========  =====  ==========================================  =====  ======================================
+
+Every arc over 0.05 ns of pessimism is at the SDC's port driver, on a
+setup or recovery arc or on the early clock-to-output arc of an
+``hclk`` output, and the cause is the clock pin's capacitance range. The
+capture clock of a setup or recovery check and the launch clock of an
+early output path are both early paths, which the view drives into half
+the clock net's capacitance, so the edge arrives earlier and sharper
+than on the real net. The effect is largest on ``hclk``, whose net is
+33 fF with 24 fF of wire. At the slow transition, where no pin has a
+driver, every arc is within 0.045 ns of flat timing.
 
 ``make abstract-check`` compares every port bit of the six views of a
 revision with flat timing of the final netlist on its SPEF, in both

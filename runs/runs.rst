@@ -63,6 +63,8 @@ r19   bd68953    final      -0.092     -0.21     +0.031       0         0     2,
 r19   bd68953    sign-off   +0.019     0         +0.040       0         0     2,235,400     r19_release.rst
 r19   bd68953    final      -0.092     -0.21     +0.031       0         0     2,236,287     r19_release.rst
 r19   bd68953    sign-off   +0.019     0         +0.040       0         0     2,236,287     r19_release.rst
+r20   7115f38    sign-off   +0.019     0         +0.040       0         0     2,235,400     r20_release.rst
+r20   7115f38    sign-off   +0.019     0         +0.040       0         0     2,236,287     r20_release.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).
@@ -73,6 +75,8 @@ r17.
 The r19 rows are release 1.0, from a clean checkout: the first two are
 the base revision, the last two the ECO revision, each signed off with
 the release bars.
+The r20 rows are release 1.1, from a clean checkout, base then ECO
+revision, with the same layouts as r19 and new Liberty views.
 r02 ran at 8 taps, every later run at 6. Runs r02 to r04 were made before
 the flow was committed, at the RTL of the commit named, and their full
 reports were not kept. Their figures are the report lines quoted in

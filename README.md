@@ -22,10 +22,10 @@ the routed base database (specification, section 8).
 The table compares the specification's targets with the measured
 figures of both revisions. Timing is sign-off's, with 5% derates and
 extracted parasitics, unless the row says otherwise. The figures come
-from run r19, the release run at commit bd68953 (section Release 1.0),
-and equal those of runs r16 and r17.
+from run r20, the release run at commit 7115f38 (section Release 1.1),
+and equal those of runs r16, r17 and r19.
 
-| Target | Specification | `bbf` (r19) | `bbf_eco` (r19) |
+| Target | Specification | `bbf` (r20) | `bbf_eco` (r20) |
 |---|---|---|---|
 | Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.019 ns (func, slow) | +0.019 ns |
 | AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.93 ns in the flow's extracted report | +8.93 ns |
@@ -57,6 +57,35 @@ standard cells (663,160 um2) and the nine SRAMs (1,355,851 um2) over
 2,417.76 x 1,602.72 um core (52.10%), and the insets of 10.08 um and
 11.34 um give the 2,437.92 x 1,625.40 um die, 3,962,595 um2
 (specification, section 5.1).
+
+## Release 1.1
+
+Release 1.1 is commit 7115f38 (tag `v1.1`), signed off in run r20. It
+replaces the Liberty abstract of both revisions with twelve views, one
+for each revision, mode and corner, and checks every port bit of each
+against flat timing. Everything up to each revision's final database
+and GDS is that of release 1.0. A fresh clone of the commit, with an
+empty build folder, built and signed off both revisions with the release
+bars in one call of `make signoff THREADS=8 SIGNOFF_FLAGS=--release`,
+which ended with exit status 0 after 152 minutes:
+
+```
+SIGNOFF PASS bbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS bbf_eco: 31 passed; not applicable: rebuilt, levels, faults
+```
+
+The check of the views passed on both revisions, 2,868 comparisons each
+with no failure, and no arc was optimistic; the most pessimistic arc is
+0.091 ns (integration notes, section 8). The same check fails on the
+release 1.0 views, with 2,667 failures in 2,748 comparisons (r20,
+section 3). Every sign-off figure, layout, netlist and SPEF equals that of run r19 (r20, sections 4 and 5).
+
+Closed at release 1.1 (r20): every check of sign-off at both levels,
+with the release bars; the own checks; the Liberty views of both
+revisions, in both modes and at all three corners, with their check.
+
+Open at release 1.1 (r20): the items of release 1.0 below, apart from
+the Liberty abstract.
 
 ## Release 1.0
 
@@ -109,7 +138,8 @@ Open at release 1.0 (r19):
 
 ## Status
 
-Both revisions are signed off, at release 1.0 (run r19, commit
+Both revisions are signed off, at release 1.1 (run r20, commit
+7115f38), with the same figures as at release 1.0 (run r19, commit
 bd68953). Runs r16 (base, sign-off at commit eebec31) and r17 (ECO, ECO
 stages of commit 08e1294 and sign-off at commit ed14301) signed each
 level off first from its own stages, without the release bars, and gave
