@@ -12,7 +12,19 @@ NEGATIVE_DB   ?= $(CLOCK_DB)
 
 export CHECK_SECONDS
 
-.PHONY: check-clock check-scan check-reset check-negative
+MARGIN_DB          ?= $(BUILD)/6_final.odb
+MARGIN_PARASITICS  ?= build/signoff/$(DESIGN)/parasitics
+MARGIN_GOAL_NS     ?= 0.05
+MARGIN_REVISIONS   ?= kit
+MARGIN_JUDGE       ?= 0.1.4
+MARGIN_CELLS_kit      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+MARGIN_CELLS_platform := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+MARGIN_LIB_slow    := sg13g2_stdcell_slow_1p08V_125C.lib
+MARGIN_LIB_fast    := sg13g2_stdcell_fast_1p32V_m40C.lib
+MARGIN_SPEF_slow   := slow_1p08V_125C.spef
+MARGIN_SPEF_fast   := fast_1p32V_m40C.spef
+
+.PHONY: check-clock check-scan check-reset check-negative check-margin
 
 # The databases are read here and never made, so that a check cannot
 # start a flow stage. A missing database fails inside the check.
@@ -35,6 +47,26 @@ check-reset:
 	mkdir -p $(CHECKS)
 	RESET_DB=$(RESET_DB) CHECK_DIR=$(CHECKS) OPENROAD=$(OPENROAD) \
 	    flow/checks/reset_xcheck.sh 2>&1 | tee $(CHECKS)/reset_xcheck.log
+
+# Setup margin and hold on the standard cells' Liberty revisions, one
+# session for each revision, mode and corner, on sign-off's parasitics.
+# The kit's revision 0.1.4, which sign-off does not read, is judged.
+check-margin:
+	rm -rf $(CHECKS)/margin
+	mkdir -p $(CHECKS)/margin
+	for cells in $(MARGIN_REVISIONS); do for mode in func shift; do for corner in slow fast; do \
+	    echo $$cells $$mode $$corner; done; done; done | \
+	while read cells mode corner; do \
+	    case $$cells in kit) dir=$(MARGIN_CELLS_kit);; platform) dir=$(MARGIN_CELLS_platform);; *) dir=none;; esac; \
+	    case $$corner in slow) lib=$(MARGIN_LIB_slow); spef=$(MARGIN_SPEF_slow);; *) lib=$(MARGIN_LIB_fast); spef=$(MARGIN_SPEF_fast);; esac; \
+	    echo "MARGIN_DB=$(MARGIN_DB) MARGIN_SPEF=$(MARGIN_PARASITICS)/$$spef MARGIN_CELLS=$$dir/$$lib" \
+	         "MARGIN_MODE=$$mode MARGIN_CORNER=$$corner MARGIN_REPORT=$(CHECKS)/margin/$${cells}_$${mode}_$${corner}.txt"; \
+	done | xargs -P 4 -I{} sh -c 'env THREADS=2 {} timeout $(CHECK_SECONDS) $(OPENROAD) -no_init -no_splash -exit \
+	    flow/checks/margin_check.tcl > /dev/null 2>&1 || echo "margin: session failed: {}"' \
+	    | tee $(CHECKS)/margin_sessions.log
+	$(PYTHON) flow/checks/margin_check.py --goal $(MARGIN_GOAL_NS) $(addprefix --judge ,$(MARGIN_JUDGE)) \
+	    $(foreach cells,$(MARGIN_REVISIONS),$(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/margin/$(cells)_$(mode)_$(corner).txt))) \
+	    2>&1 | tee $(CHECKS)/margin_check.log
 
 # Each check on faulty copies of a good database and on a missing one
 check-negative:
