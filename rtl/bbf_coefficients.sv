@@ -72,15 +72,28 @@ module bbf_coefficients #(
     // Read-back
     // ================================================================
 
+    logic [15:0] staged_word;
+    logic [15:0] active_word;
+
     always_comb begin
-        staged_read = '0;
-        active_read = '0;
+        staged_word = '0;
+        active_word = '0;
         for (int entry = 0; entry < TAPS; entry++) begin
             if (tap == 3'(entry)) begin
-                staged_read = staged[entry];
-                active_read = active[16*entry +: 16];
+                staged_word = staged[entry];
+                active_word = active[16*entry +: 16];
             end
         end
+    end
+
+    // The selected words are registered at the lane's edge, so that the
+    // tap's way out from the register bank and the word's way back are
+    // timed in separate core cycles. The register bank waits a cycle
+    // for them. The registers have no reset: the bank reads them only
+    // two cycles after it has set the tap.
+    always_ff @(posedge clk) begin
+        staged_read <= staged_word;
+        active_read <= active_word;
     end
 
 endmodule

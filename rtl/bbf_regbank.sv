@@ -159,14 +159,30 @@ module bbf_regbank #(
     access_state_t access_state_q;
     logic          acknowledge_q;
     logic          commit_pending_q;
+    logic          coefficient_read;
+    logic          fetched_q;
     logic          stall;
     logic          perform;
     logic          write_strobe;
 
     // A staged write waits while a commit is pending, so that the active
     // sets load the staged sets exactly as they stood at the commit.
-    assign stall        = hit_staged & access_write & commit_pending_q;
+    // A coefficient read waits one cycle in PERFORM: the lane registers
+    // the word at the end of SELECT, and staged_read_q or active_read_q
+    // takes it at the end of the first PERFORM cycle.
+    assign coefficient_read = (hit_staged | hit_active) & ~access_write;
+    assign stall        = (hit_staged & access_write & commit_pending_q)
+                        | (coefficient_read & ~fetched_q);
     assign perform      = (access_state_q == ACCESS_PERFORM) & ~stall;
+
+    // Set after the first PERFORM cycle of an access
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetched_q <= 1'b0;
+        end else begin
+            fetched_q <= (access_state_q == ACCESS_PERFORM);
+        end
+    end
     assign write_strobe = perform & access_write & ~decode_error;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -418,8 +434,9 @@ module bbf_regbank #(
         end
     end
 
-    // The wide register groups are read a cycle ahead, in the select
-    // cycle of the access, since their multiplexers reach across the die.
+    // The wide register groups are read ahead of PERFORM, since their
+    // multiplexers reach across the die. The coefficient words come from
+    // the lanes' read-back registers, one cycle after the tap is set.
     always_ff @(posedge clk) begin
         staged_read_q <= staged_lane_read;
         active_read_q <= active_lane_read;
