@@ -9,6 +9,7 @@
     "rtl/bbf_detector.sv",
     "rtl/bbf_rescaler.sv",
     "rtl/bbf_csa_tree.sv",
+    "rtl/bbf_booth_rows.sv",
     "rtl/bbf_fir.sv",
     "rtl/bbf_gain_clamp.sv",
     "rtl/bbf_slot_update.sv",

@@ -17,17 +17,32 @@ module bbf_fir #(
     // Products, E3
     // ================================================================
 
-    logic [TAPS-1:0][WIDTH-1:0] products;
+    // Each product is registered as two carry-save rows, so that E3 holds
+    // the Booth rows and their reduction and E4 sums all rows at once
+    logic [2*TAPS-1:0][WIDTH-1:0] products;
 
     for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-        logic signed [25:0] product_q;
+        logic [WIDTH-1:0] sum_row;
+        logic [WIDTH-1:0] carry_row;
+        logic [WIDTH-1:0] product_sum_q;
+        logic [WIDTH-1:0] product_carry_q;
 
-        // Narrow operand second, which Booth mapping recodes into fewer rows
+        bbf_booth_rows #(
+            .WIDTH (WIDTH)
+        ) u_product (
+            .coefficient (coefficients[16*tap +: 16]),
+            .sample      (history[tap]),
+            .sum_row     (sum_row),
+            .carry_row   (carry_row)
+        );
+
         always_ff @(posedge clk) begin
-            product_q <= $signed(coefficients[16*tap +: 16]) * $signed(history[tap]);
+            product_sum_q   <= sum_row;
+            product_carry_q <= carry_row;
         end
 
-        assign products[tap] = WIDTH'(product_q);
+        assign products[2*tap]   = product_sum_q;
+        assign products[2*tap+1] = product_carry_q;
     end
 
     // ================================================================
@@ -42,7 +57,7 @@ module bbf_fir #(
 
     bbf_csa_tree #(
         .WIDTH  (WIDTH),
-        .INPUTS (TAPS)
+        .INPUTS (2 * TAPS)
     ) u_sum (
         .rows      (products),
         .sum_row   (sum_row),

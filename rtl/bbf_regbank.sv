@@ -171,9 +171,8 @@ module bbf_regbank #(
     // the word at the end of SELECT, and staged_read_q or active_read_q
     // takes it at the end of the first PERFORM cycle.
     assign coefficient_read = (hit_staged | hit_active) & ~access_write;
-    assign stall        = (hit_staged & access_write & commit_pending_q)
-                        | (coefficient_read & ~fetched_q);
-    assign perform      = (access_state_q == ACCESS_PERFORM) & ~stall;
+    assign stall        = hit_staged & access_write & commit_pending_q;
+    assign perform      = (access_state_q == ACCESS_PERFORM) & ~stall & ~(coefficient_read & ~fetched_q);
 
     // Set after the first PERFORM cycle of an access
     always_ff @(posedge clk or negedge rst_n) begin
@@ -183,7 +182,9 @@ module bbf_regbank #(
             fetched_q <= (access_state_q == ACCESS_PERFORM);
         end
     end
-    assign write_strobe = perform & access_write & ~decode_error;
+    // The read wait is left out of the strobe, which it never blocks, to
+    // keep it off the path to the clock gates
+    assign write_strobe = (access_state_q == ACCESS_PERFORM) & ~stall & access_write & ~decode_error;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
