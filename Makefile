@@ -127,7 +127,7 @@ clean:
 # Own tests
 # ====================================================================
 
-.PHONY: check-cases check-taps
+.PHONY: check-cases check-taps check-read check-booth
 
 # The committed cases equal what the model generates now
 check-cases:
@@ -141,6 +141,20 @@ check-cases:
 # The RTL against the model at 7 and 8 taps
 check-taps:
 	BUILD_DIR=build/taps bash tests/run_taps.sh
+
+# Coefficient read-back across lanes, commits and both resets
+check-read:
+	BUILD_DIR=build/read bash tests/run_read.sh
+
+# Every product of the carry-save Booth rows. Verilator 5.046 drops the
+# bench's counters in its optimized build, so the bench is built with -O0.
+check-booth:
+	mkdir -p build/booth
+	verilator --binary --timing -O0 -j 4 -Wno-fatal --top-module booth_rows_tb \
+	    --Mdir build/booth -o sim rtl/bbf_csa_tree.sv rtl/bbf_booth_rows.sv tests/booth_rows_tb.sv \
+	    > build/booth/build.log 2>&1
+	timeout 600 build/booth/sim | tee build/booth/sim.log
+	grep -q "^booth_rows: PASS" build/booth/sim.log
 
 include flow/cts.mk
 include flow/route.mk
