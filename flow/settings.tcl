@@ -50,7 +50,7 @@ set abc_load_ff    6.0
 
 set place_density     0.62
 set place_padding     1
-set setup_margin_ns   0.0
+set setup_margin_ns   0.2
 set setup_moves       unbuffer,sizeup,swap,clone,split
 set slew_margin_pct   20
 set cap_margin_pct    20
@@ -99,8 +99,3 @@ set cts_pad_ns        0.13
 set cts_balance_ns    0.06
 set sram_lead_ns      0.75
 set hold_margin_ns    0.03
-set skew_buffer       sg13g2_buf_2
-set skew_stages       6
-set skew_stage_ns     0.12
-set skew_target_ns    0.6
-set skew_latest_ns    2.6

@@ -301,56 +301,6 @@ for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -placement
 }
 
-# ====================================================================
-# Useful skew at the tap products
-# ====================================================================
-
-# The rescaled sample reaches the tap products through the whole Booth
-# multiplier, while the products have over 4 ns to spare into the tap
-# sum. Their clock is delayed by a chain of buffers on each leaf, one
-# stage a round, until it is skew_target_ns late or its latest register
-# would pass skew_latest_ns, which keeps the insertion delay limit.
-# Arrivals are read on the flow's default clock wire, the slower model
-source $flow_root/scripts/rc.tcl
-estimate_parasitics -placement
-
-set skew_groups {}
-foreach pin [sta::all_registers -clock_pins] {
-    if {[regexp {^u_lane\d\.u_fir\.g_tap\[\d\]\.product_q} [get_full_name $pin]]} {
-        dict lappend skew_groups [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-}
-set skew_start [dict map {net pins} $skew_groups {mean_arrival $pins}]
-set skew_buffers 0
-for {set round 1} {$round <= $skew_stages} {incr round} {
-    set added 0
-    dict for {net pins} $skew_groups {
-        set latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin}]]
-        set gained [expr {[mean_arrival $pins] - [dict get $skew_start $net]}]
-        if {$gained >= $skew_target_ns || $latest + $skew_stage_ns > $skew_latest_ns} continue
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -load_pins $pins -buffer_cell $skew_buffer \
-            -location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]] \
-            -buffer_name clock_skew_$skew_buffers -net_name clock_skew_${skew_buffers}_net
-        incr skew_buffers
-        incr added
-    }
-    puts "cts: skew round $round, $added buffers"
-    if {!$added} break
-    estimate_parasitics -placement
-}
-set skew_gained [dict values [dict map {net pins} $skew_groups {
-    expr {[mean_arrival $pins] - [dict get $skew_start $net]}
-}]]
-puts [format "cts: tap product clocks %.3f to %.3f ns later, %d buffers on %d leaves" \
-    [tcl::mathfunc::min {*}$skew_gained] [tcl::mathfunc::max {*}$skew_gained] $skew_buffers [dict size $skew_groups]]
 foreach corner {slow fast} {
     set_wire_rc -clock -layers $cts_wire_layers -corner $corner
 }
@@ -482,7 +432,6 @@ puts $channel "\nClock and repair cells"
 puts $channel [format "%-34s %6d" "trunk, spine, tap and SRAM drivers" $trunk]
 puts $channel [format "%-34s %6d" "leaf tree buffers" [expr {$tree_insts - $start_insts}]]
 puts $channel [format "%-34s %6d" "balance and lead pads" $pads_added]
-puts $channel [format "%-34s %6d" "tap product skew buffers" $skew_buffers]
 puts $channel [format "%-34s %6d" "hold buffers" $hold_buffers]
 close $channel
 

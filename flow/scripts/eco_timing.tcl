@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 # Sizing and pin swaps only. Buffering needs global routes, which a
 # session on the routed database does not have (RSZ-0074).
 set eco_moves           sizeup,swap
-set eco_setup_margin_ns 0.05
+set eco_setup_margin_ns 0.15
 
 global_route -start_incremental
 
