@@ -279,7 +279,7 @@ then load from the staged sets at once:
 
 A write to a staged coefficient while a commit is pending waits, with
 wait states on the bus, until the load, and then completes. Reads do not
-wait. A commit while a commit is pending has no further effect.
+wait for a pending commit. A commit while a commit is pending has no further effect.
 
 3.7 Gain schedule
 -----------------
@@ -387,6 +387,13 @@ and drops the request. The core drops the acknowledge when it sees the
 request low. The holding registers have no reset and change only when
 their own side starts an access, so they are stable whenever the other
 side samples them.
+
+The core takes 3 core cycles from the synchronized request to the
+acknowledge, and 4 for a read of ``COEF_STAGED`` or ``COEF_ACTIVE``. Each
+lane registers the addressed coefficient word before the register bank
+takes it, so that neither the tap select nor the word crosses the die
+and the lane's multiplexer in one cycle. An active read returns the set
+in force in the core cycle after the core takes the request.
 
 The handshake follows these rules at a reset:
 

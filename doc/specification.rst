@@ -107,7 +107,7 @@ Value                  Width
 =====================  =========================================
 Sample, history        10 bits, two's complement
 Coefficient            16 bits, two's complement
-Product                26 bits
+Product                26 bits, held as two 29-bit carry-save rows
 FIR sum                29 bits
 Gain                   16 bits, unsigned
 Gained value           45 bits, rounded by 2^24 and shifted by 25
@@ -315,9 +315,28 @@ each gain-table write lands between two chosen bunches of one cluster.
 It is the test that observes the cycle in which a bus write reaches the
 gain table. In that run ``hclk`` has the core clock's period, not 20 ns.
 
-No RTL change has been made since freeze. The RTL change of the ECO
-revision is a patch applied to a copy (section 8), and leaves the frozen
-files as they are.
+The table lists the RTL changes made after freeze for release 1.2. The
+reason for both is the sign-off timing of release 1.1 on the kit's newer
+cell Liberty (revision 0.1.4), at the slow corner with sign-off's
+extraction (record r21, section 1). The RTL change of the ECO revision
+is a patch applied to a copy (section 8), and leaves the frozen files as
+they are.
+
+=====================================  ==========================  ==========================================
+Change                                 Files                       Reason
+=====================================  ==========================  ==========================================
+Each lane registers its coefficient    ``bbf_coefficients.sv``,    The staged-coefficient read ran from the
+read-back words, and a coefficient     ``bbf_regbank.sv``          register bank to a lane and back in one
+read waits one more core cycle                                     cycle, 4.8 mm of wire, and missed by
+                                                                   0.075 ns
+The tap products are registered as     ``bbf_booth_rows.sv``,      The products were registered as whole
+two carry-save rows, as section 3.1    ``bbf_fir.sv``              26-bit values, with their carry chain in
+plans                                                              E3, and missed by 0.092 ns
+=====================================  ==========================  ==========================================
+
+The read-back registers add 96 flip-flops, which load in every cycle,
+and the product rows 576. The useful skew that run r14 gave the tap
+products' clocks is gone with the carry chain.
 
 10. Implementation checks
 =========================

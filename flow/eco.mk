@@ -118,4 +118,6 @@ signoff-eco: $(ECO_BUILD)/7_final.gds $(ECO_BUILD)/1_synth.v
 	$(MAKE) check-clock CHECKS=$(ECO_CHECKS) CLOCK_DB=$(ECO_BUILD)/7_final.odb CLOCK_SPEF=$(ECO_BUILD)/handoff/$(DESIGN)_eco_slow.spef || failed=1; \
 	$(MAKE) check-scan CHECKS=$(ECO_CHECKS) SCAN_DB=$(ECO_BUILD)/7_final.odb || failed=1; \
 	$(MAKE) check-reset CHECKS=$(ECO_CHECKS) RESET_DB=$(ECO_BUILD)/7_final.odb || failed=1; \
+	$(MAKE) check-margin CHECKS=$(ECO_CHECKS) MARGIN_DB=$(ECO_BUILD)/7_final.odb \
+	    MARGIN_PARASITICS=$(SIGNOFF_OUT)/$(DESIGN)_eco/parasitics || failed=1; \
 	exit $$failed

@@ -219,4 +219,5 @@ signoff-base: $(BUILD)/6_final.gds $(BUILD)/1_synth.v handoff-views
 	$(MAKE) check-clock CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(HANDOFF)/$(DESIGN)_slow.spef || failed=1; \
 	$(MAKE) check-scan SCAN_DB=$(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) check-reset RESET_DB=$(BUILD)/6_final.odb || failed=1; \
+	$(MAKE) check-margin MARGIN_DB=$(BUILD)/6_final.odb MARGIN_PARASITICS=build/signoff/$(DESIGN)/parasitics || failed=1; \
 	exit $$failed

@@ -64,3 +64,14 @@ reason = "NONSEQ and SEQ transfers are treated alike, and IDLE and BUSY alike, s
 what   = "unread_input"
 names  = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no register has a writable bit above bit 15"
+
+# ====================================================================
+# Release margin
+# ====================================================================
+
+# Setup margin of release 1.2 on the flow platform's cell Liberty, which
+# sign-off reads. check-margin holds the same margin on the kit's newer
+# revision.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05

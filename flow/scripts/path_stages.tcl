@@ -45,7 +45,7 @@ set report [open $::env(STAGES_REPORT) w]
 foreach endpoint $::env(STAGES_TO) {
     sta::redirect_string_begin
     report_checks -path_delay max -to [get_pins $endpoint] \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 3
+        -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 3
     set text [sta::redirect_string_end]
     puts $report "Endpoint $endpoint"
     puts $report $text
