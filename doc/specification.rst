@@ -336,7 +336,11 @@ plans                                                              E3, and misse
 
 The read-back registers add 96 flip-flops, which load in every cycle,
 and the product rows 576. The useful skew that run r14 gave the tap
-products' clocks is gone with the carry chain.
+products' clocks is gone with the carry chain. The outline stays the one
+sized at freeze. The scan netlist of release 1.2 has 751,278 um2 of
+standard cells and fills 54.38% of the core at the start of placement,
+against 52.10% at freeze, and the floorplan check holds the 52% target
+to the frozen netlist's 663,160 um2.
 
 10. Implementation checks
 =========================

@@ -137,8 +137,8 @@ foreach side {max min} {
     foreach item $groups {
         puts $report [lindex $item 1]
     }
-    puts $report "Worst $check endpoints (slack, path group, endpoint, start point):"
-    foreach item [lrange $endpoints 0 19] {
+    puts $report "Worst $check endpoints of each path group (slack, path group, endpoint, start point):"
+    foreach item [path_lines -path_delay $side -sort_by_slack -group_path_count 20 -endpoint_path_count 1] {
         puts $report [lindex $item 1]
     }
 }

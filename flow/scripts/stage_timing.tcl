@@ -36,6 +36,13 @@ foreach lib $fast_libs {
 }
 source $flow_root/scripts/rc.tcl
 
+# The tree's wires lie on its own layers, as the flow sets them after it
+if {$::env(STAGE_PROPAGATED)} {
+    foreach corner {slow fast} {
+        set_wire_rc -clock -layers $cts_wire_layers -corner $corner
+    }
+}
+
 set ::clock_tree_built $::env(STAGE_PROPAGATED)
 read_sdc constraints/bbf_func.sdc
 estimate_parasitics -$::env(STAGE_PARASITICS)
