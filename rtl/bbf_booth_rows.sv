@@ -55,27 +55,13 @@ module bbf_booth_rows #(
     // Reduction to two rows
     // ================================================================
 
-    // Three 3:2 levels, six rows to two, written out here rather than
-    // through bbf_csa_tree, so that synthesis sees the rows' constant
-    // and sign-copy bits inside one module
-    function automatic logic [1:0][WIDTH-1:0] compress(input logic [WIDTH-1:0] a,
-                                                       input logic [WIDTH-1:0] b,
-                                                       input logic [WIDTH-1:0] c);
-        compress[0] = a ^ b ^ c;
-        compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
-    endfunction
-
-    logic [1:0][WIDTH-1:0] first_low;
-    logic [1:0][WIDTH-1:0] first_high;
-    logic [1:0][WIDTH-1:0] second;
-    logic [1:0][WIDTH-1:0] third;
-
-    assign first_low  = compress(rows[0], rows[1], rows[2]);
-    assign first_high = compress(rows[3], rows[4], rows[5]);
-    assign second     = compress(first_low[0], first_low[1], first_high[0]);
-    assign third      = compress(second[0], second[1], first_high[1]);
-
-    assign sum_row   = third[0];
-    assign carry_row = third[1];
+    bbf_csa_tree #(
+        .WIDTH  (WIDTH),
+        .INPUTS (DIGITS + 1)
+    ) u_rows (
+        .rows      (rows),
+        .sum_row   (sum_row),
+        .carry_row (carry_row)
+    );
 
 endmodule
