@@ -210,3 +210,88 @@ the ECO revision.
      - low
      - A Liberty function of constant 1 is simulated as one pattern set instead of all. No logic gate reads a tie-high in the present netlists (only flip-flop and SRAM pins do), so the changed registers were found correctly. Fixed: a constant 1 is now the all-ones word, and the script plans the same 42 gates
      - The equivalence check of the ECO revision, which would reject a patch built on a wrong word
+
+4. Release 1.2 review
+=====================
+
+4.1 Scope
+---------
+
+Release 1.2 changes the RTL after freeze in two places, for the reasons
+given in the design specification, section 9: the coefficient read-back
+words are registered in the lanes, and the tap products leave E3 as two
+carry-save rows. Each change was read by a reviewer who had not written
+it, against the RTL before and after, both specifications and the
+locked testbench. The reviewers ran the locked bench's nine runs on
+copies of the RTL, the 7- and 8-tap runs, a harness of their own around
+the bridge, the register bank and the coefficient sets with
+asynchronous clocks, a synthesis with the project's script and, for
+the products, an exhaustive check of the rows and a random comparison
+of the FIR sum with the old RTL at 6, 7 and 8 taps. They did not run
+placement, sign-off or the ECO flow.
+
+4.2 Findings
+------------
+
+The table lists each case worked, with its outcome and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Case worked
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - C1
+     - Coefficient read of every lane and tap, staged and active, at 6, 7 and 8 taps, unmapped taps and lane 3, a read right after a write of the same word, 80 back-to-back reads across lanes
+     - none
+     - Holds. A mapped coefficient read takes 4 core cycles from the taken request to the acknowledge, every other access 3
+     - ``make check-read``, scenarios 1 and 5, and the locked bench's ``bus`` run
+   * - C2
+     - An active-set load at each edge around a read, a staged write held by a pending commit, and reads while a commit is pending
+     - none
+     - Holds. A load at the edge where the core takes the request is seen, a later one is not, as before the change. No word is torn, and reads do not wait for the commit
+     - ``make check-read``, scenario 2, and the ``commit`` run
+   * - C3
+     - Core reset and AHB reset at 24 offsets of a coefficient read, in SELECT, both PERFORM cycles and ACKNOWLEDGE
+     - none
+     - Holds. The transfer ends with ERROR, or OKAY with correct data when it had finished, and the next accesses are correct. The locked bench resets only during other accesses
+     - ``make check-read``, scenarios 3 and 4, at 20 offsets each
+   * - C4
+     - The read wait on the path to the clock-gate enables
+     - low
+     - The first version put the wait into ``perform`` and so into the write strobe, 0.15 ns more on the enables of lane 2's staged gates. Fixed: the strobe is built without it, the same function as in release 1.1
+     - Setup slack of the clock-gate enables in runs r24 and r25
+   * - C5
+     - Freeze record and documents
+     - low
+     - The specification said that no RTL change had been made since freeze. Fixed: section 9 lists both changes with their reasons, and the interface document gives the extra core cycle
+     - Design specification, section 9, and interface specification, section 5.4
+   * - C6
+     - Rows of the Booth product at every input, the FIR sum against the old RTL, and the 29-bit bound at 8 taps
+     - none
+     - Holds. The rows add up to the product modulo 2^29 at all 67,108,864 inputs, the sum is bit-exact at 6, 7 and 8 taps, and the largest sum at 8 taps is 2^27
+     - ``make check-booth``, and the locked bench's ``workload`` run
+   * - C7
+     - Cell area of the product rows
+     - high
+     - The rows were reduced through ``bbf_csa_tree``, whose instance is synthesized apart, so their constant and sign-copy bits reached full adders and 934 tie cells a lane. The cell area grew by 12% and the starting utilization of the locked core reached 54.4%. Open: the reduction written inside ``bbf_booth_rows`` gave 631,591 um2 against 690,994, but its placement missed setup at the bucket compare and the gain lookup, so release 1.2 keeps the instance
+     - Runs r24 and r25
+   * - C8
+     - The tree stage at the commit of the product change alone
+     - low
+     - The useful-skew step of the tree selects the old product registers and stops on an empty list. Only that one commit is affected, since the next one removes the step
+     - Runs r23 to r25
+   * - C9
+     - E4 depth with twelve rows
+     - none
+     - The tree grows from 3 to 5 levels at 6 taps (6 at 8 taps), 2.2 to 2.6 ns of cells, within the 7.5 ns budget. E4 is now the FIR's tightest stage, with about 4 ns of its 7.3 ns in wire-loaded stages at placement
+     - Runs r24 and r25
+   * - C10
+     - Latency, throughput, the whole-turn commit, X after reset and scan
+     - none
+     - Holds. Latency stays 9 cycles and the ``gains`` run lands each write in the same cycle. The 36 product flip-flops whose input is constant 0 stay in the netlist and in the chains
+     - The locked bench, ``make check-scan`` and ``make check-reset``

@@ -21,8 +21,8 @@ register map and the timing budgets are the same in both.
 
 The ECO revision was made on the routed database of the base revision
 by a script (design specification, section 8). It adds 42 gates, 6
-buffers and 32 antenna diodes in the three ECO regions and along the
-rerouted nets, and it moves no other cell.
+buffers and 42 antenna diodes in the three ECO regions and along the
+rerouted nets, and it moves no other cell (run r24).
 
 2. Hand-off views
 =================
@@ -51,8 +51,11 @@ on
 The corners are slow (1.08 V, 125 C, capacitance times 1.12), typical
 (1.20 V, 25 C, nominal) and fast (1.32 V, -40 C, capacitance times 0.88).
 
-Release 1.1 is commit 7115f38. Run record r20, section 7, gives the
-SHA-256 of each view of both revisions as that release run wrote them.
+The views of release 1.2 were built in run r24 from commit bb7cf79. Its
+release run, whose record will give the SHA-256 of each view, has not
+been made yet. Release 1.1 is commit 7115f38. Run record r20, section 7,
+gives the SHA-256 of each view of both revisions as that release run
+wrote them.
 Release 1.0 (commit bd68953, record r19) had one Liberty view a corner,
 which section 8 replaces.
 The GDS and SPEF carry the time they were written, so a rebuild gives
@@ -115,33 +118,52 @@ the slow-corner SPEF of the hand-off views.
 =========================================  ============  ============
 Figure, ns                                 ``bbf``       ``bbf_eco``
 =========================================  ============  ============
-``clk`` insertion delay, slow              2.622         2.622
-``clk`` mean arrival, slow                 1.913         1.916
-``clk`` mean arrival, fast                 0.831         0.832
-``clk`` late arrival, slow (max budgets)   2.029         2.034
-``clk`` early arrival, fast (min budgets)  0.777         0.776
-``hclk`` mean arrival, slow                0.721         0.721
-``hclk`` mean arrival, fast                0.294         0.294
-``hclk`` late arrival, slow                0.765         0.765
-``hclk`` early arrival, fast               0.275         0.275
-Port register skew, ``clk``, slow          0.152         0.151
+``clk`` insertion delay, slow              2.381         2.381
+``clk`` mean arrival, slow                 1.828         1.828
+``clk`` mean arrival, fast                 0.789         0.789
+``clk`` late arrival, slow (max budgets)   1.944         1.944
+``clk`` early arrival, fast (min budgets)  0.734         0.734
+``hclk`` mean arrival, slow                0.633         0.633
+``hclk`` mean arrival, fast                0.255         0.255
+``hclk`` late arrival, slow                0.672         0.672
+``hclk`` early arrival, fast               0.238         0.238
+Port register skew, ``clk``, slow          0.179         0.179
 =========================================  ============  ============
 
-The figures come from runs r16 and r17. The ECO revision keeps the base
-clock tree, and its arrivals differ by a few picoseconds because the
-whole block was extracted again.
+The figures come from run r24. The ECO revision keeps the base clock
+tree, and its arrivals equal the base's to the picosecond.
 
 The hand-off SDC was read in an STA session that never loaded the
 sign-off tool's Tcl helper, and its port slacks were compared with those
 of the project's SDC on the same database and SPEF: setup at the slow
 corner and hold at the fast corner. For both revisions and both modes
-the largest difference was 0.4 ps (309 slacks in functional mode, 260 in
-shift mode), which is the rounding of the written numbers. On the base
+the largest difference was 0.5 ps in run r24 (309 slacks in functional
+mode, 260 in shift mode), which is the rounding of the written numbers. On the base
 revision the comparison was also made on sign-off's own extraction, with
 the same result. With the mean arrival
 in place of the reference register's late and early arrival, the same
 comparison differed by 116 ps (core ports, setup) and 54 ps (core ports,
 hold), which is why the copy takes the latter.
+
+The block's internal paths keep a setup margin at the slow corner in
+both revisions, on both revisions of the standard-cell Liberty (run
+r24). The table gives the worst slacks with sign-off's extraction, the
+SDC's 5% derates and its uncertainties.
+
+=================================  ============  ============
+Worst slack, ns                    Cells 0.1.3   Cells 0.1.4
+=================================  ============  ============
+Setup, functional, slow            +0.315        +0.158
+Setup, shift, slow                 +3.138        +3.116
+Hold, fast, both modes             +0.050        +0.035
+Hold, slow, both modes             +0.174        +0.157
+=================================  ============  ============
+
+The figures are the lower of the two revisions of the block. The worst
+setup path is the sequencer's bucket compare, which is internal to the
+block. A chip that times the block flat with either cell revision
+should see no internal violation with up to 0.158 ns of extra
+uncertainty or extraction difference.
 
 5. Resets
 =========
@@ -193,9 +215,9 @@ VSS straps                   75 um above the core's lower edge, then every 100 u
 Feed points                  64 TopMetal1 straps x 16 crossings on each net
 ===========================  ==============================================
 
-With these feed points the sign-off runs read a static drop of 0.83%
-(9.98 mV) on each revision, at 97.14 mW (base, run r16) and 97.15 mW
-(ECO, run r17) on the bench's workload, within the block's planned 1.5%.
+With these feed points the sign-off runs read a static drop of 0.66%
+(7.87 mV) on each revision, at 99.42 mW on the bench's workload (run
+r24), within the block's planned 1.5%.
 
 7. Scan
 =======
@@ -208,8 +230,7 @@ revision adds no flip-flop, so its chains are those of the base.
 =========  ======  ==============  ===============================
 Chain      Clock   Flip-flops      Ports
 =========  ======  ==============  ===============================
-0, 1       clk     437 each        ``scan_in[0:1]``, ``scan_out[0:1]``
-2 to 8     clk     436 each        ``scan_in[2:8]``, ``scan_out[2:8]``
+0 to 8     clk     511 each        ``scan_in[0:8]``, ``scan_out[0:8]``
 9          hclk    82              ``scan_in[9]``, ``scan_out[9]``
 =========  ======  ==============  ===============================
 
@@ -325,8 +346,12 @@ block's instance as well counts them twice, which is safe but
 pessimistic by up to 5% of each clock-to-output delay. Setting the
 instance's derate to 1.0 avoids that.
 
-The table gives the result of the check in run r20, over both
-revisions, all three corners and both conditions. The two revisions
+The table gives the result of the check on the release 1.1 views in run
+r20, over both revisions, all three corners and both conditions. The
+views of release 1.2 passed the same check in run r24, with 2,868
+comparisons for each revision, no arc optimistic by more than 0.1 ps
+and at most 0.094 ns of pessimism (``scan_in[9]``, shift setup, slow,
+SDC). The two revisions
 agree within 0.1 ps. No arc of either revision was optimistic. Each
 figure is the flat slack less the view's slack, in ns, for the arc that
 came nearest to flat timing (least pessimism) and for the one farthest

@@ -370,6 +370,10 @@ Scan    every chain shifts its pattern through           ``make check-scan SCAN_
 Reset   the six control outputs known and at their       ``make check-reset RESET_DB=db``
         idle value from the fourth cycle after release
         until 300 ``hclk`` cycles have passed
+Margin  functional setup at least 0.05 ns and shift      ``make check-margin MARGIN_DB=db
+        setup and every hold above 0 at the slow and     MARGIN_PARASITICS=folder``
+        fast corners, on the kit's cell Liberty
+        (revision 0.1.4), on sign-off's SPEF
 ======  ===============================================  =====================================================
 
 Without ``CLOCK_SPEF`` the clock check uses the placement estimate of the
@@ -447,3 +451,14 @@ the same figures, and on the ECO database of run r17 (``CHECKS`` set to
 ``build/checks/bbf_eco``, the clock check with the ECO revision's
 slow-corner SPEF) with an insertion delay of 2.622 ns, a port register
 skew of 0.151 ns, 10 of 10 chains and 6 of 6 outputs.
+
+The checks passed on both final databases of run r24, with an
+insertion delay of 2.381 ns, every SRAM clock lead within 0.6 to 0.9 ns,
+a port register skew of 0.179 ns, 10 of 10 chains, 6 of 6 outputs and
+the margin check at +0.158 ns of setup and +0.035 ns of hold on revision
+0.1.4. The margin check was seen to fail on the base database of release
+1.1, at -0.092 ns (record r21, section 5). The floorplan check's
+starting-utilization item was seen to fail, at 53.05% of the core, when
+its frozen cell area was set to 700,000 um2. The negative run was not
+repeated on the r24 databases.
+

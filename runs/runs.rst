@@ -65,6 +65,21 @@ r19   bd68953    final      -0.092     -0.21     +0.031       0         0     2,
 r19   bd68953    sign-off   +0.019     0         +0.040       0         0     2,236,287     r19_release.rst
 r20   7115f38    sign-off   +0.019     0         +0.040       0         0     2,235,400     r20_release.rst
 r20   7115f38    sign-off   +0.019     0         +0.040       0         0     2,236,287     r20_release.rst
+r21   7115f38    final      -0.092     -0.21     +0.031       0         0     2,235,400     r21_margin_measure.rst
+r22   afc2ecd    placement  -0.687     -4.03     not kept     n/a       n/a   not kept      r22_synthesis_target.rst
+r22   afc2ecd    cts        -0.441     -1.54     not kept     n/a       n/a   2,210,749     r22_synthesis_target.rst
+r23   37decc8    placement  +0.464     0         -0.499       n/a       n/a   2,199,286     r23_product_rows.rst
+r23   37decc8    cts        +0.210     0         +0.028       n/a       n/a   2,252,872     r23_product_rows.rst
+r24   bb7cf79    placement  +0.464     0         -0.499       n/a       n/a   2,199,286     r24_release12_base.rst
+r24   bb7cf79    cts        +0.210     0         +0.029       n/a       n/a   2,241,237     r24_release12_base.rst
+r24   bb7cf79    groute     -0.214     -0.44     +0.032       0         n/a   2,265,662     r24_release12_base.rst
+r24   bb7cf79    final      +0.158     0         +0.035       0         0     2,266,056     r24_release12_base.rst
+r24   bb7cf79    sign-off   +0.315     0         +0.050       0         0     2,266,056     r24_release12_base.rst
+r24   bb7cf79    sign-off   +0.315     0         +0.050       0         0     2,266,998     r24_release12_base.rst
+r25   0f015d0    placement  -0.035     -0.04     -0.503       n/a       n/a   2,138,201     r25_booth_reduction.rst
+r25   0f015d0    cts        -0.133     -0.13     +0.030       n/a       n/a   2,178,660     r25_booth_reduction.rst
+r25   0f015d0    groute     -0.662     -1.80     +0.032       0         n/a   2,206,037     r25_booth_reduction.rst
+r25   0f015d0    final      -0.020     -0.03     +0.022       0         0     2,206,607     r25_booth_reduction.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).
@@ -77,6 +92,10 @@ the base revision, the last two the ECO revision, each signed off with
 the release bars.
 The r20 rows are release 1.1, from a clean checkout, base then ECO
 revision, with the same layouts as r19 and new Liberty views.
+The r21 row is release 1.1's base database timed on sign-off's
+extraction with the kit's cell Liberty. The r22 rows are the first of
+two trial runs, and the r24 sign-off rows are the base and then the ECO
+revision.
 r02 ran at 8 taps, every later run at 6. Runs r02 to r04 were made before
 the flow was committed, at the RTL of the commit named, and their full
 reports were not kept. Their figures are the report lines quoted in

@@ -9,7 +9,7 @@ sequencer holds the bunch counter, the event arming and an AHB-Lite
 register bank. The block is hardened flat in IHP SG13G2 with nine two-port
 512 x 32 SRAMs.
 
-![Routed layout of the base revision (runs r15 and r16): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r15_routed.png)
+![Routed layout of the base revision (run r24): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r24_routed.png)
 
 The block comes in two revisions with the same outline, pins, clock tree
 and power grid. The base revision `bbf` behaves as the present FPGA
@@ -22,41 +22,92 @@ the routed base database (specification, section 8).
 The table compares the specification's targets with the measured
 figures of both revisions. Timing is sign-off's, with 5% derates and
 extracted parasitics, unless the row says otherwise. The figures come
-from run r20, the release run at commit 7115f38 (section Release 1.1),
-and equal those of runs r16, r17 and r19.
+from run r24, the development build and sign-off of release 1.2 at
+commit bb7cf79, whose RTL, flow and sign-off settings equal those of
+the present commit (section Release 1.2).
 
-| Target | Specification | `bbf` (r20) | `bbf_eco` (r20) |
+| Target | Specification | `bbf` (r24) | `bbf_eco` (r24) |
 |---|---|---|---|
-| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.019 ns (func, slow) | +0.019 ns |
-| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.93 ns in the flow's extracted report | +8.93 ns |
-| Hold, 50 ps uncertainty | 0 ns | +0.040 ns (fast, both modes) | +0.040 ns |
-| Scan shift | 25 MHz | setup +4.04 ns, hold +0.040 ns | the same |
+| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.315 ns (func, slow) | +0.315 ns |
+| Release margin | +0.05 ns on both cell Liberty revisions | +0.315 ns on 0.1.3 (sign-off), +0.158 ns on 0.1.4 (own check) | +0.315 ns, +0.158 ns |
+| AHB clock | 20 ns, 0.6 ns uncertainty | met, +9.04 ns in the flow's extracted report | met |
+| Hold, 50 ps uncertainty | 0 ns | +0.050 ns (fast, both modes); +0.035 ns on 0.1.4 | +0.050 ns; +0.035 ns |
+| Scan shift | 25 MHz | setup +3.153 ns, hold +0.050 ns | setup +3.138 ns |
 | Sample-to-kick latency | at most 9 cycles | 9 cycles (bench) | 9 cycles |
 | Throughput | 3 bunches per cycle | 3.0 (bench) | 3.0 |
-| Core-clock insertion delay | at most 2.7 ns | 2.622 ns (own check, extracted) | 2.622 ns |
-| Outline | 3:2 at 52% starting utilization | 2,437.92 x 1,625.40 um die, 52.10% | the same |
+| Core-clock insertion delay | at most 2.7 ns | 2.381 ns (own check, extracted) | 2.381 ns |
+| Outline | 3:2 at 52% starting utilization, fixed at freeze | 2,437.92 x 1,625.40 um die, 52.10% at freeze, 54.38% with the release 1.2 netlist | the same |
 | Die area (`die_area_um2`) | at most 3,962,596 um2 (locked at freeze) | 3,962,595 um2 | 3,962,595 um2 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | the same |
-| Static IR drop | 2.5% per rail (1.5% planned) | 0.83% | 0.83% |
-| Power | | 97.14 mW on the bench workload | 97.15 mW |
+| Static IR drop | 2.5% per rail (1.5% planned) | 0.66% | 0.66% |
+| Power | | 99.42 mW on the bench workload | 99.42 mW |
 | DRC, LVS | clean | 0 DRC violations, LVS match | the same |
 | SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | within at all 18 pins |
-| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (80 with diodes), 0 moved |
-| Synthesized cells | about 32,000 planned | 37,697 (buffers and ties aside) | 37,682 |
-| Placed cells | | 60,167, utilization 57.7% | 60,247 |
+| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (90 with diodes), 0 moved |
+| Synthesized cells | about 32,000 planned | 40,610 (buffers and ties aside) | 40,573 |
+| Placed cells | | 59,080, utilization 58.5% | 59,170 |
 | Mutants caught | | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 |
 
 Sign-off times the standard cells with the flow platform's copy of the
-slow Liberty (revision 0.1.3). On the kit's own copy (revision 0.1.4),
-which the flow reads, the same database reads -0.092 ns setup at worst
-(record r17, section 4, and the flow's final report in r19).
+slow Liberty (revision 0.1.3). The kit's own copy (revision 0.1.4), which
+the flow reads, is slower, and `make check-margin` times each final
+database on it with sign-off's extraction (record r21, section 1).
 
 The die area at freeze is the locked 3:2 outline: the scan-inserted
-standard cells (663,160 um2) and the nine SRAMs (1,355,851 um2) over
-0.52 give 3,882,713 um2 of core. The nearest whole rows and sites give a
-2,417.76 x 1,602.72 um core (52.10%), and the insets of 10.08 um and
-11.34 um give the 2,437.92 x 1,625.40 um die, 3,962,595 um2
-(specification, section 5.1).
+standard cells of the frozen netlist (663,160 um2) and the nine SRAMs
+(1,355,851 um2) over 0.52 give 3,882,713 um2 of core. The nearest whole
+rows and sites give a 2,417.76 x 1,602.72 um core (52.10%), and the
+insets of 10.08 um and 11.34 um give the 2,437.92 x 1,625.40 um die,
+3,962,595 um2 (specification, section 5.1). The release 1.2 netlist has
+751,278 um2 of scan-inserted cells and starts placement at 54.38% of
+that core (specification, section 9).
+
+## Release 1.2
+
+Release 1.2 gives the block a setup margin of at least 0.05 ns on both
+revisions of the standard-cell Liberty. Release 1.1 read +0.019 ns in
+sign-off and -0.092 ns on the kit's revision 0.1.4, with three path
+classes below 0.10 ns: the tap products, the staged-coefficient read and
+the clamp alarm (record r21). Two RTL changes after freeze remove the
+first two at their cause (specification, section 9, and design review,
+section 4):
+
+- Each lane registers its coefficient read-back words, and the register
+  bank waits one more core cycle for a coefficient read, so the tap
+  select's way out and the word's way back are timed in separate
+  cycles. The bus waits for the core through the handshake, and a
+  coefficient read now takes 4 core cycles in the core instead of 3
+  (interface specification, section 5.4).
+- The tap products leave E3 as two carry-save rows, as the rank table
+  plans, and their clocks no longer need useful skew.
+
+The flow now repairs to 0.2 ns of setup slack, 0.15 ns at the timing ECO,
+and sign-off has a goal of at least 0.05 ns on `setup_slack_ns`. Run
+r24 built both revisions from commit bb7cf79 and signed both off with
+`--record`:
+
+```
+SIGNOFF PASS bbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS bbf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+```
+
+| Worst slack, slow corner, functional setup | 0.1.3 | 0.1.4 |
+|---|---|---|
+| `bbf`, release 1.1 (r20, r21) | +0.019 ns | -0.092 ns |
+| `bbf`, release 1.2 (r24) | +0.315 ns | +0.158 ns |
+| `bbf_eco`, release 1.2 (r24) | +0.315 ns | +0.158 ns |
+
+Hold is positive at both corners, in both modes and on both Liberty
+revisions (+0.035 ns at worst, on 0.1.4). The own checks passed on both
+revisions, the margin check among them, and the hand-off views were
+rebuilt and pass `make abstract-check` (2,868 comparisons each, no
+failure). Runs r22 (a tighter synthesis target and rebuffering) and r25
+(the product rows reduced inside their module, for 59,000 um2 less
+cell area) were tried and rejected.
+
+Not yet done for release 1.2: the release run from a fresh clone with
+`SIGNOFF_FLAGS=--release`, its record, and the `v1.2` tag. Until then
+the tagged releases are 1.1 and 1.0.
 
 ## Release 1.1
 
@@ -138,12 +189,13 @@ Open at release 1.0 (r19):
 
 ## Status
 
-Both revisions are signed off, at release 1.1 (run r20, commit
-7115f38), with the same figures as at release 1.0 (run r19, commit
-bd68953). Runs r16 (base, sign-off at commit eebec31) and r17 (ECO, ECO
-stages of commit 08e1294 and sign-off at commit ed14301) signed each
-level off first from its own stages, without the release bars, and gave
-the same figures.
+Both revisions of release 1.2 are built and signed off in development
+run r24 (commit bb7cf79, the RTL, flow and sign-off settings of the
+present commit), without the release bars, and pass every own check.
+The release run of 1.2 is still to be made. The last tagged release is
+1.1 (run r20, commit 7115f38), whose layouts equal those of release 1.0
+(run r19, commit bd68953). Figures below are run r24's unless they name
+another run.
 
 Closed:
 
@@ -153,33 +205,42 @@ Closed:
   the RTL against the model at 7 and 8 taps. The `gains` run places a
   bus write between two chosen bunches and catches the last surviving
   mutant (30 of 30 caught).
-- Function in sign-off: bench, coverage 99.0% of lines and 98.9% of
+- The two RTL changes of release 1.2, each read by a reviewer who had not
+  written it (design review, section 4), with benches of their own:
+  `make check-read` (coefficient reads across lanes, commits and both
+  resets, 5 of 5 scenarios, all five failing on the RTL without the read
+  wait) and `make check-booth` (all 67,108,864 products of the Booth
+  rows).
+- Function in sign-off: bench, coverage 99.1% of lines and 98.9% of
   branches, mutants 30 of 30 and control mutants 20 of 20, gate-level
   simulation of the synthesized and final netlists, equivalence and the
-  RTL match, for both revisions (r19).
-- Floorplan by query (3:2 outline at 52.10% starting utilization, lane
+  RTL match, for both revisions (r24).
+- Floorplan by query (3:2 outline at 52.10% starting utilization at
+  freeze and 54.38% with the release 1.2 netlist, lane
   bands, SRAM rows facing their logic, pins by edge, ECO regions under
   each SRAM 2), power grid, scan chains stitched by location, and the own
   floorplan check (23 of 23).
-- Clock tree to the plan: insertion delay 2.622 ns against 2.7 ns on the
+- Clock tree to the plan: insertion delay 2.381 ns against 2.7 ns on the
   extracted final database, every SRAM clock 0.6 to 0.9 ns ahead of its
-  registers, port register skew 0.152 ns (own check, r19).
+  registers, port register skew 0.179 ns (own check, r24).
 - Timing in both modes at the slow, typical and fast corners with
-  extracted parasitics: setup +0.019 ns and hold +0.040 ns at worst in
-  both revisions (r19). The ECO revision's slot-state update paths keep
-  at least 0.985 ns (r17, repeated in r19).
+  extracted parasitics: setup +0.315 ns and hold +0.050 ns at worst in
+  both revisions in sign-off (revision 0.1.3 of the cell Liberty), and
+  setup +0.158 ns and hold +0.035 ns on the kit's revision 0.1.4 (`make
+  check-margin`), so the release margin of 0.05 ns holds on both. The
+  ECO revision's slot-state update paths keep at least 1.584 ns (r24).
 - Routing with no violation and no antenna net, DRC (0 violations) and
   LVS in sign-off, for both revisions.
-- Static IR drop 0.83% (9.98 mV) at 97.1 mW in the base revision, with the
+- Static IR drop 0.66% (7.87 mV) at 99.4 mW in the base revision, with the
   supply fed at modelled TopMetal2 crossings of a 100 um pitch
   (integration notes, section 6).
 - The functional ECO: RTL, model and bench changes as patches in `eco/`,
   a design review of the change (design review, section 3), the
   `reinject` run that passes on the ECO RTL and fails on the base RTL
   (`make check-eco-base`), and the scripted ECO stages on the routed base
-  database, within the limits of 150 instances added and 300 moved (80
+  database, within the limits of 150 instances added and 300 moved (90
   logic instances added with the diodes, 48 in sign-off's count, none
-  moved).
+  moved, r24).
 - Hand-off views of both revisions (`make handoff`): GDS, LEF, netlists
   with and without supply pins, SPEF, mode SDC that loads without the
   sign-off tool's helper and gives the project's port slacks within 0.4
@@ -198,10 +259,12 @@ Closed:
 
 Open:
 
-- The setup margin is thin (+0.019 ns in sign-off), and on the kit's
-  newer Liberty, which the flow reads, the worst path misses by 0.092 ns.
-  It is the register bank's staged-coefficient read, whose tap select
-  goes out to a lane and back, in both revisions (runs r15 to r19).
+- The release run of 1.2 (a fresh clone, `make signoff THREADS=8
+  SIGNOFF_FLAGS=--release`), its record and the `v1.2` tag.
+- The product rows' reduction through `bbf_csa_tree` costs about 59,000
+  um2 of cells (design review, finding C7). Reduced inside the module
+  (run r25), the netlist missed the margin at the sequencer's bucket
+  compare and lane 2's gain lookup, so release 1.2 keeps the larger one.
 - The `gains` run locks the bus clock to the core clock, so in that run
   `hclk` has the core clock's period rather than 20 ns.
 - `signoff run --early` on the ECO's synthesized netlist lists one open
@@ -210,8 +273,10 @@ Open:
   runs judge the final database in full.
 - No test patterns were generated and no fault coverage was measured;
   shift mode was timed and each chain flushed in simulation.
-- Density was not checked, and the release run left out the kit's extra
-  DRC rules (run in r16 and r17).
+- Density was not checked, and the release runs left out the kit's extra
+  DRC rules (run in r16, r17 and r24).
+- Verilator 5.046 drops the counters of `tests/booth_rows_tb.sv` in its
+  optimized build, so `make check-booth` builds it with `-O0`.
 
 ## Layout of the repository
 
@@ -241,7 +306,8 @@ signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants
 ```
 
 `.ci/run` installs what it needs and runs this command, the own tests
-(`make check-cases`, `make check-taps`), the flow through global
+(`make check-cases`, `make check-taps`, `make check-read`, `make
+check-booth`), the flow through global
 placement (`make ci-flow`), the floorplan check (`make
 check-floorplan`), the check of the IR-drop feed points (`make
 check-power-sources`) and `signoff run --early` on the placed database.
@@ -254,7 +320,10 @@ the patched RTL and runs `signoff run --early` on that netlist.
 its hand-off views, signs it off in full with its own checks and the
 check of its Liberty views against flat timing (`make abstract-check`),
 then makes the ECO revision from the base database and signs that off in
-the same way (`signoff-base`, then `signoff-eco`). Stages redo only when their
+the same way (`signoff-base`, then `signoff-eco`). Among the own checks,
+`make check-margin` times each final database on the kit's cell Liberty
+(revision 0.1.4), which sign-off does not read, and fails below 0.05 ns
+of functional setup or on a hold that is not positive. Stages redo only when their
 inputs' content changes. Every stage of both flows must run with the same
 `THREADS` (8), since the thread count is part of each stage's inputs.
 `SIGNOFF_FLAGS=--release` applies the release bars, as in run r19.
