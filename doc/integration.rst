@@ -51,11 +51,10 @@ on
 The corners are slow (1.08 V, 125 C, capacitance times 1.12), typical
 (1.20 V, 25 C, nominal) and fast (1.32 V, -40 C, capacitance times 0.88).
 
-The views of release 1.2 were built in run r24 from commit bb7cf79. Its
-release run, whose record will give the SHA-256 of each view, has not
-been made yet. Release 1.1 is commit 7115f38. Run record r20, section 7,
-gives the SHA-256 of each view of both revisions as that release run
-wrote them.
+Release 1.2 is commit dcc8543. Run record r26, section 7, gives the
+SHA-256 of each view of both revisions as its release run wrote them.
+They equal the views of development run r24 (commit bb7cf79). Release
+1.1 is commit 7115f38, and record r20, section 7, gives its sums.
 Release 1.0 (commit bd68953, record r19) had one Liberty view a corner,
 which section 8 replaces.
 The GDS and SPEF carry the time they were written, so a rebuild gives
@@ -297,8 +296,14 @@ Data pin transition, ns     0.0186, 0.0966, 0.174, 0.3294, 0.6408, 1.263
 Output load, pF             0.001, 0.0234, 0.039, 0.0648, 0.108, 0.18
 ==========================  ==============================================
 
-Each index point is timed in a session of its own, with the transitions
-and the load set before the first timing. In a session that changed a
+Each index point is timed in a session of its own, which loads one
+corner's cell and SRAM Liberty, one cell revision and that corner's SPEF
+only (``flow/scripts/abstract_char.tcl``). With several corners loaded
+in one session, a fast view can be given the slow corner's
+clock-to-output delays, which would hide hold misses at the chip; the
+check of the views times each corner's view against flat timing at that
+corner alone. The transitions and the load are set before the first
+timing. In a session that changed a
 port's load or a clock transition after its first timing, some delays
 of nets with parasitics kept their old values (a 0.15 pF load stayed in
 place after 25 fF was set), and measuring a net's capacitance before its

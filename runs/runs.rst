@@ -80,6 +80,8 @@ r25   0f015d0    placement  -0.035     -0.04     -0.503       n/a       n/a   2,
 r25   0f015d0    cts        -0.133     -0.13     +0.030       n/a       n/a   2,178,660     r25_booth_reduction.rst
 r25   0f015d0    groute     -0.662     -1.80     +0.032       0         n/a   2,206,037     r25_booth_reduction.rst
 r25   0f015d0    final      -0.020     -0.03     +0.022       0         0     2,206,607     r25_booth_reduction.rst
+r26   dcc8543    sign-off   +0.315     0         +0.050       0         0     2,266,056     r26_release.rst
+r26   dcc8543    sign-off   +0.315     0         +0.050       0         0     2,266,998     r26_release.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).
@@ -95,7 +97,9 @@ revision, with the same layouts as r19 and new Liberty views.
 The r21 row is release 1.1's base database timed on sign-off's
 extraction with the kit's cell Liberty. The r22 rows are the first of
 two trial runs, and the r24 sign-off rows are the base and then the ECO
-revision.
+revision. The r26 rows are release 1.2, from a clean checkout, base then
+ECO revision, signed off with the release bars, with the layouts of
+r24.
 r02 ran at 8 taps, every later run at 6. Runs r02 to r04 were made before
 the flow was committed, at the RTL of the commit named, and their full
 reports were not kept. Their figures are the report lines quoted in

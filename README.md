@@ -9,7 +9,7 @@ sequencer holds the bunch counter, the event arming and an AHB-Lite
 register bank. The block is hardened flat in IHP SG13G2 with nine two-port
 512 x 32 SRAMs.
 
-![Routed layout of the base revision (run r24): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r24_routed.png)
+![Routed layout of the base revision (run r24, equal to release run r26): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r24_routed.png)
 
 The block comes in two revisions with the same outline, pins, clock tree
 and power grid. The base revision `bbf` behaves as the present FPGA
@@ -22,11 +22,10 @@ the routed base database (specification, section 8).
 The table compares the specification's targets with the measured
 figures of both revisions. Timing is sign-off's, with 5% derates and
 extracted parasitics, unless the row says otherwise. The figures come
-from run r24, the development build and sign-off of release 1.2 at
-commit bb7cf79, whose RTL, flow and sign-off settings equal those of
-the present commit (section Release 1.2).
+from run r26, the release run of release 1.2 at commit dcc8543, whose
+figures equal those of its development run r24 (section Release 1.2).
 
-| Target | Specification | `bbf` (r24) | `bbf_eco` (r24) |
+| Target | Specification | `bbf` (r26) | `bbf_eco` (r26) |
 |---|---|---|---|
 | Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.315 ns (func, slow) | +0.315 ns |
 | Release margin | +0.05 ns on both cell Liberty revisions | +0.315 ns on 0.1.3 (sign-off), +0.158 ns on 0.1.4 (own check) | +0.315 ns, +0.158 ns |
@@ -64,13 +63,13 @@ that core (specification, section 9).
 
 ## Release 1.2
 
-Release 1.2 gives the block a setup margin of at least 0.05 ns on both
-revisions of the standard-cell Liberty. Release 1.1 read +0.019 ns in
-sign-off and -0.092 ns on the kit's revision 0.1.4, with three path
-classes below 0.10 ns: the tap products, the staged-coefficient read and
-the clamp alarm (record r21). Two RTL changes after freeze remove the
-first two at their cause (specification, section 9, and design review,
-section 4):
+Release 1.2 is commit dcc8543 (tag `v1.2`), signed off in run r26. It
+gives the block a setup margin of at least 0.05 ns on both revisions of
+the standard-cell Liberty. Release 1.1 read +0.019 ns in sign-off and
+-0.092 ns on the kit's revision 0.1.4, with three path classes below
+0.10 ns: the tap products, the staged-coefficient read and the clamp
+alarm (record r21). Two RTL changes after freeze remove the first two at
+their cause (specification, section 9, and design review, section 4):
 
 - Each lane registers its coefficient read-back words, and the register
   bank waits one more core cycle for a coefficient read, so the tap
@@ -82,32 +81,49 @@ section 4):
   plans, and their clocks no longer need useful skew.
 
 The flow now repairs to 0.2 ns of setup slack, 0.15 ns at the timing ECO,
-and sign-off has a goal of at least 0.05 ns on `setup_slack_ns`. Run
-r24 built both revisions from commit bb7cf79 and signed both off with
-`--record`:
+and sign-off has a goal of at least 0.05 ns on `setup_slack_ns`.
+`make check-margin` times each final database on revision 0.1.4 with
+sign-off's extraction and fails below the margin or on a negative hold;
+it fails on the release 1.1 databases (-0.092 ns, record r21). Run r24
+built both revisions from commit bb7cf79, whose RTL, flow and sign-off
+settings equal those of dcc8543, and signed both off with `--record`.
+
+A fresh clone of dcc8543, with an empty build folder, then built both
+revisions and signed both off with the release bars in one call of
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release`, which ended with exit
+status 0 after 295 minutes (run r26), with a second build of bb7cf79
+beside it for the byte comparison:
 
 ```
-SIGNOFF PASS bbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-SIGNOFF PASS bbf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+SIGNOFF PASS bbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS bbf_eco: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-| Worst slack, slow corner, functional setup | 0.1.3 | 0.1.4 |
+| Worst slack, slow corner, functional setup | 0.1.3 (sign-off) | 0.1.4 (`make check-margin`) |
 |---|---|---|
 | `bbf`, release 1.1 (r20, r21) | +0.019 ns | -0.092 ns |
-| `bbf`, release 1.2 (r24) | +0.315 ns | +0.158 ns |
-| `bbf_eco`, release 1.2 (r24) | +0.315 ns | +0.158 ns |
+| `bbf`, release 1.2 (r26) | +0.315 ns | +0.158 ns |
+| `bbf_eco`, release 1.2 (r26) | +0.315 ns | +0.158 ns |
 
 Hold is positive at both corners, in both modes and on both Liberty
 revisions (+0.035 ns at worst, on 0.1.4). The own checks passed on both
 revisions, the margin check among them, and the hand-off views were
 rebuilt and pass `make abstract-check` (2,868 comparisons each, no
-failure). Runs r22 (a tighter synthesis target and rebuffering) and r25
-(the product rows reduced inside their module, for 59,000 um2 less
-cell area) were tried and rejected.
+failure). The `record` check found every recorded figure equal to run
+r24's (20 of 20 at each level). The layouts, netlists, Liberty views and
+SDC equal those of a second build of bb7cf79 byte for byte, and the GDS
+and SPEF apart from their dates. Record r26 gives each figure beside
+release 1.1's with its cause, the wall time of each stage and the SHA-256
+of every hand-off view. Runs r22 (a tighter synthesis target and
+rebuffering) and r25 (the product rows reduced inside their module, for
+59,000 um2 less cell area) were tried and rejected.
 
-Not yet done for release 1.2: the release run from a fresh clone with
-`SIGNOFF_FLAGS=--release`, its record, and the `v1.2` tag. Until then
-the tagged releases are 1.1 and 1.0.
+Closed at release 1.2 (r26): the setup margin of 0.05 ns on both cell
+Liberty revisions in both revisions of the block; every check of
+sign-off at both levels, with the release bars; the own checks; the
+views of both revisions with their check.
+
+Open at release 1.2 (r26): the items of the Status section below.
 
 ## Release 1.1
 
@@ -189,13 +205,12 @@ Open at release 1.0 (r19):
 
 ## Status
 
-Both revisions of release 1.2 are built and signed off in development
-run r24 (commit bb7cf79, the RTL, flow and sign-off settings of the
-present commit), without the release bars, and pass every own check.
-The release run of 1.2 is still to be made. The last tagged release is
-1.1 (run r20, commit 7115f38), whose layouts equal those of release 1.0
-(run r19, commit bd68953). Figures below are run r24's unless they name
-another run.
+Release 1.2 is commit dcc8543 (tag `v1.2`). Both revisions were built
+from a fresh clone and signed off with the release bars in run r26, and
+pass every own check. Its figures and layouts equal those of
+development run r24 (commit bb7cf79, the same RTL, flow and sign-off
+settings). Figures below are run r26's unless they name another run;
+where they name r24, r26 gave the same.
 
 Closed:
 
@@ -214,7 +229,7 @@ Closed:
 - Function in sign-off: bench, coverage 99.1% of lines and 98.9% of
   branches, mutants 30 of 30 and control mutants 20 of 20, gate-level
   simulation of the synthesized and final netlists, equivalence and the
-  RTL match, for both revisions (r24).
+  RTL match, for both revisions (r26).
 - Floorplan by query (3:2 outline at 52.10% starting utilization at
   freeze and 54.38% with the release 1.2 netlist, lane
   bands, SRAM rows facing their logic, pins by edge, ECO regions under
@@ -222,13 +237,13 @@ Closed:
   floorplan check (23 of 23).
 - Clock tree to the plan: insertion delay 2.381 ns against 2.7 ns on the
   extracted final database, every SRAM clock 0.6 to 0.9 ns ahead of its
-  registers, port register skew 0.179 ns (own check, r24).
+  registers, port register skew 0.179 ns (own check, r26).
 - Timing in both modes at the slow, typical and fast corners with
   extracted parasitics: setup +0.315 ns and hold +0.050 ns at worst in
   both revisions in sign-off (revision 0.1.3 of the cell Liberty), and
   setup +0.158 ns and hold +0.035 ns on the kit's revision 0.1.4 (`make
   check-margin`), so the release margin of 0.05 ns holds on both. The
-  ECO revision's slot-state update paths keep at least 1.584 ns (r24).
+  ECO revision's slot-state update paths keep at least 1.584 ns (r26).
 - Routing with no violation and no antenna net, DRC (0 violations) and
   LVS in sign-off, for both revisions.
 - Static IR drop 0.66% (7.87 mV) at 99.4 mW in the base revision, with the
@@ -240,7 +255,7 @@ Closed:
   (`make check-eco-base`), and the scripted ECO stages on the routed base
   database, within the limits of 150 instances added and 300 moved (90
   logic instances added with the diodes, 48 in sign-off's count, none
-  moved, r24).
+  moved, r26).
 - Hand-off views of both revisions (`make handoff`): GDS, LEF, netlists
   with and without supply pins, SPEF, mode SDC that loads without the
   sign-off tool's helper and gives the project's port slacks within 0.4
@@ -255,12 +270,11 @@ Closed:
   abstract-check`, integration notes, section 8). The release 1.0 views
   fail that check.
 - One `make signoff` from a clean checkout through both revisions, with
-  the release bars, in 133 minutes (r19).
+  the release bars, in 295 minutes (r26, beside a second build; 133
+  minutes alone in r19).
 
 Open:
 
-- The release run of 1.2 (a fresh clone, `make signoff THREADS=8
-  SIGNOFF_FLAGS=--release`), its record and the `v1.2` tag.
 - The product rows' reduction through `bbf_csa_tree` costs about 59,000
   um2 of cells (design review, finding C7). Reduced inside the module
   (run r25), the netlist missed the margin at the sequencer's bucket
