@@ -6,7 +6,7 @@ module bbf_gain_clamp (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               flush,
-    input  logic [15:0]        gain,
+    input  logic [15:0]        gain_e3,
     input  logic signed [28:0] sum,
     input  logic               valid,
     input  logic               blank,
@@ -19,12 +19,11 @@ module bbf_gain_clamp (
     // Gain delay, E3 to E5
     // ================================================================
 
-    logic [15:0] gain_e3;
+    // The register bank registers the gain at E3, beside its table
     logic [15:0] gain_e4;
     logic [15:0] gain_e5;
 
     always_ff @(posedge clk) begin
-        gain_e3 <= gain;
         gain_e4 <= gain_e3;
         gain_e5 <= gain_e4;
     end

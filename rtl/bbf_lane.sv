@@ -26,7 +26,7 @@ module bbf_lane #(
     output logic [15:0]        staged_read,
     output logic [15:0]        active_read,
     output logic [4:0]         gain_step,
-    input  logic [15:0]        gain,
+    input  logic [15:0]        gain,          // E3 gain, registered in the register bank
     input  logic               enable,
     input  logic [8:0]         blank_turns,
     input  logic [7:0]         clamp_limit,
@@ -233,16 +233,16 @@ module bbf_lane #(
     assign blank_e7 = flag[7] | (countdown[7] != 9'd0);
 
     bbf_gain_clamp u_gain_clamp (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .flush  (flush),
-        .gain   (gain),
-        .sum    (sum_e5),
-        .valid  (valid[7]),
-        .blank  (blank_e7),
-        .enable (enable),
-        .kick   (kick),
-        .clamp  (clamp_e8)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .flush   (flush),
+        .gain_e3 (gain),
+        .sum     (sum_e5),
+        .valid   (valid[7]),
+        .blank   (blank_e7),
+        .enable  (enable),
+        .kick    (kick),
+        .clamp   (clamp_e8)
     );
 
     // ================================================================

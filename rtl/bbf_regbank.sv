@@ -405,8 +405,18 @@ module bbf_regbank #(
         assign gain_table[step] = gain_q;
     end
 
+    // Each lane's gain is read from its step and registered here, beside
+    // the table, as the lane's E3 gain. The step's way in and the gain's
+    // way back across the die then fall in separate cycles, and the read
+    // keeps its cycle, so a table write meets the same bunches.
     for (genvar lane = 0; lane < 3; lane++) begin : gen_gain_read
-        assign gain[lane] = gain_table[gain_step[lane]];
+        logic [15:0] gain_e3;
+
+        always_ff @(posedge clk) begin
+            gain_e3 <= gain_table[gain_step[lane]];
+        end
+
+        assign gain[lane] = gain_e3;
     end
 
     // ================================================================

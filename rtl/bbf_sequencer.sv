@@ -280,12 +280,31 @@ module bbf_sequencer (
     // that the lanes' E0 samples will meet. Each lane then needs one
     // registered bit instead of the armed bucket, which would cross the
     // die and the compare in one cycle.
+    //
+    // An event that arms in this cycle is compared by its bucket number
+    // against the bucket of the read index and lane, 3 x read_index +
+    // lane, so the multiply by 683 reaches the armed registers alone and
+    // stays out of the compare. Since the split is exact and the lane is
+    // 0 to 2, the two compares agree for every bucket in range.
+    logic [10:0] read_bucket;
+    logic [2:0]  event_hit;
+    logic [2:0]  armed_hit;
+
+    assign read_bucket = {1'b0, read_index, 1'b0} + {2'b0, read_index};
+
+    always_comb begin
+        for (int lane = 0; lane < 3; lane++) begin
+            event_hit[lane] = (event_bucket_q == read_bucket + 11'(lane));
+            armed_hit[lane] = (armed_lane == 2'(lane)) & (armed_index == read_index);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bucket_hit <= '0;
         end else begin
             for (int lane = 0; lane < 3; lane++) begin
-                bucket_hit[lane] <= armed_next & (armed_lane_next == 2'(lane)) & (armed_index_next == read_index);
+                bucket_hit[lane] <= armed_next & (arm ? event_hit[lane] : armed_hit[lane]);
             end
         end
     end
