@@ -156,6 +156,32 @@ check-booth:
 	timeout 600 build/booth/sim | tee build/booth/sim.log
 	grep -q "^booth_rows: PASS" build/booth/sim.log
 
+# ====================================================================
+# Area by unit
+# ====================================================================
+
+# Synthesized area, flip-flops and constant pins by unit, for release
+# 1.2 (run r24), the rows reduced in their module (run r25) and now.
+# The two earlier netlists keep the arithmetic modules apart, as their
+# synthesis did.
+UNITS       := build/units
+UNITS_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+UNITS_ROWS  := r24:dcc8543 r25:0f015d0
+
+.PHONY: synth-units
+synth-units: $(BUILD)/1_synth.v
+	for entry in $(UNITS_ROWS); do \
+	    name=$${entry%%:*}; commit=$${entry#*:}; \
+	    rm -rf $(UNITS)/$$name && mkdir -p $(UNITS)/$$name/source; \
+	    git archive $$commit rtl | tar -x -C $(UNITS)/$$name/source; \
+	    BUILD=$(UNITS)/$$name REPORTS=$(UNITS)/$$name/reports KEEP_ARITH=1 \
+	    RTL_FILES="$(addprefix $(UNITS)/$$name/source/,$(RTL_FILES))" \
+	        $(YOSYS) -c flow/synth.tcl -l $(UNITS)/$$name/synth.log > /dev/null; \
+	done
+	$(PYTHON) flow/scripts/synth_units.py --liberty $(UNITS_LIB) \
+	    $(foreach entry,$(UNITS_ROWS),$(firstword $(subst :, ,$(entry)))=$(UNITS)/$(firstword $(subst :, ,$(entry)))/1_synth_units.v) \
+	    now=$(BUILD)/1_synth_units.v | tee $(UNITS)/units.txt
+
 include flow/cts.mk
 include flow/route.mk
 include flow/checks.mk

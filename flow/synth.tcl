@@ -31,17 +31,18 @@ if {$taps ne ""} {
 read_slang --top bbf --best-effort-hierarchy {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top bbf
 
-# The carry-save helpers are flattened into the modules that use them,
-# before any optimization, so that synthesis sees the constant and
-# sign-copy bits of the rows they get: the Booth rows' shifted rows and
-# their negate row, the product registers' constant bits in the tap sum,
-# and the gain multiply's shifted rows. Kept apart, those bits reached
-# full adders and tie cells (design review, finding C7). KEEP_ARITH=1
+# The carry-save helpers and the slot update are flattened into the
+# modules that use them, before any optimization, so that synthesis sees
+# the constant and sign-copy bits they get: the Booth rows' shifted rows
+# and negate row, the product registers' constant bits in the tap sum,
+# the gain multiply's shifted rows, and the oldest sample, which is
+# zero below eight taps. Kept apart, those bits reached full adders,
+# registers and tie cells (design review, finding C7). KEEP_ARITH=1
 # keeps them apart, as release 1.2 did, for the area comparison alone.
 set keep_arith [expr {[info exists ::env(KEEP_ARITH)] && $::env(KEEP_ARITH) eq "1"}]
 if {!$keep_arith} {
     setattr -mod -set keep_hierarchy 1 *
-    setattr -mod -unset keep_hierarchy {bbf_csa_tree$*} {bbf_booth_rows$*}
+    setattr -mod -unset keep_hierarchy {bbf_csa_tree$*} {bbf_booth_rows$*} {bbf_slot_update$*}
     flatten
     setattr -mod -unset keep_hierarchy *
     hierarchy -top bbf

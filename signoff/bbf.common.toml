@@ -75,3 +75,9 @@ reason = "no register has a writable bit above bit 15"
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.05
+
+# Placed standard-cell area of release 1.1 (run r20), which the area
+# recovery of release 1.3 must not exceed
+[[goal]]
+figure = "cell_area_um2"
+max = 879549
