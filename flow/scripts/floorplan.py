@@ -298,30 +298,8 @@ for band, (bottom, top) in band_box.items():
     odb.dbStringProperty_create(block, name, f"{to_dbu(core_x0)} {to_dbu(bottom)} "
                                              f"{to_dbu(core_x1)} {to_dbu(top)}")
 
-# The bunch counter sits at the west end with the lanes' input registers,
-# and the bucket compare needs it and the event bucket in one cycle. The
-# event registers are held there as well, so that the wire from the
-# event pins falls in the input cycle, which has no logic. Placed at the
-# pins, they made the compare cross the die twice (run r27).
-event_registers = set()
-for name in ("event_valid", "event_bucket"):
-    for bterm in block.getBTerms():
-        if bterm.getName() == name or bterm.getName().startswith(name + "["):
-            for iterm in bterm.getNet().getITerms():
-                if iterm.getInst().getMaster().isSequential():
-                    event_registers.add(iterm.getInst().getId())
-if len(event_registers) != 12:
-    fail(f"expected 12 event registers, found {len(event_registers)}")
-
-bottom, top = band_box["sequencer"]
-region = odb.dbRegion_create(block, "event_registers")
-region.setRegionType("INCLUSIVE")
-odb.dbBox_create(region, to_dbu(core_x0), to_dbu(bottom), to_dbu(core_x0 + core_width / 4), to_dbu(top))
-groups["event"] = odb.dbGroup_create(region, "event_registers")
-
 for inst in cells:
-    band = "event" if inst.getId() in event_registers else bands.get(inst.getId(), "sequencer")
-    groups[band].addInst(inst)
+    groups[bands.get(inst.getId(), "sequencer")].addInst(inst)
 
 # ====================================================================
 # Keep-outs, strips and ECO regions

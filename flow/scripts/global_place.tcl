@@ -112,9 +112,42 @@ if {[llength $problems]} {
 # shift paths stay timed.
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
+# The bunch counter sits at the west end with the lanes' input registers,
+# and the bucket compare needs it and the event bucket in one cycle. The
+# event registers are fixed there for global placement, so that the wire
+# from the event pins falls in the input cycle, which has no logic.
+# Placed at the pins, they made the compare cross the die twice (run
+# r27).
+set event_registers {}
+foreach bterm [$block getBTerms] {
+    if {![string match event_* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            lappend event_registers [$iterm getInst]
+        }
+    }
+}
+if {[llength $event_registers] != 12} {
+    error "global_place: expected 12 event registers, found [llength $event_registers]"
+}
+
+lassign [[odb::dbStringProperty_find $block band_sequencer] getValue] band_x0 band_y0 band_x1 band_y1
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set event_x [expr {[$core xMin] + ([$core dx] / 8 / $site_width) * $site_width}]
+set event_y [expr {[$core yMin] + (($band_y0 + $band_y1) / 2 - [$core yMin]) / $row_height * $row_height - 3 * $row_height}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $event_registers] index [lsearch -all [lrepeat 12 x] x] {
+    $inst setLocation [expr {$event_x + ($index / 6) * 20 * $site_width}] [expr {$event_y + ($index % 6) * $row_height}]
+    $inst setPlacementStatus FIRM
+}
+
 global_placement -timing_driven -routability_driven \
     -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
+
+foreach inst $event_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # Buffers from the timing-driven passes belong to no band region, and the
 # placer leaves them in a heap. Each is moved to the centre of the cells
