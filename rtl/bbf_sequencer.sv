@@ -285,16 +285,27 @@ module bbf_sequencer (
     // against the bucket of the read index and lane, 3 x read_index +
     // lane, so the multiply by 683 reaches the armed registers alone and
     // stays out of the compare. Since the split is exact and the lane is
-    // 0 to 2, the two compares agree for every bucket in range.
-    logic [10:0] read_bucket;
+    // 0 to 2, the two compares agree for every bucket in range. The
+    // running case compares against 3 x index_q + 3 + lane straight from
+    // the counter, and the read index's own decode only selects the
+    // result.
+    logic [10:0] index_bucket;
+    logic        read_next;
+    logic        read_first;
     logic [2:0]  event_hit;
     logic [2:0]  armed_hit;
 
-    assign read_bucket = {1'b0, read_index, 1'b0} + {2'b0, read_index};
+    assign index_bucket = {1'b0, index_q, 1'b0} + {2'b0, index_q};
+    assign read_next    = state_run & (index_q != LAST_INDEX);
+    assign read_first   = state_wait & waited_q & fiducial_e0;
 
     always_comb begin
         for (int lane = 0; lane < 3; lane++) begin
-            event_hit[lane] = (event_bucket_q == read_bucket + 11'(lane));
+            if (read_next) begin
+                event_hit[lane] = (event_bucket_q == index_bucket + 11'(lane + 3));
+            end else begin
+                event_hit[lane] = (event_bucket_q == (read_first ? 11'(lane + 3) : 11'(lane)));
+            end
             armed_hit[lane] = (armed_lane == 2'(lane)) & (armed_index == read_index);
         end
     end

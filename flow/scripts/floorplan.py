@@ -125,13 +125,36 @@ def spread(bands, frontier, fanout_limit):
         frontier = following
 
 
+def claim_fan_in(bands, frontier):
+    while frontier:
+        following = []
+        for inst in frontier:
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if not iterm.isInputSignal() or net is None or net.getSigType() != "SIGNAL":
+                    continue
+                for driver in net.getITerms():
+                    other = driver.getInst()
+                    if (driver.isOutputSignal() and other.getId() not in bands
+                            and not other.getMaster().isBlock()):
+                        bands[other.getId()] = bands[inst.getId()]
+                        following.append(other)
+        frontier = following
+
+
 # Synthesis keeps the names of registers, clock gates and macros only.
-# Each unnamed cell joins the band of the nearest named instance, found
-# breadth first over nets of small fanout, then over any net.
+# Each unnamed cell joins the band of the nearest named instance that it
+# feeds, found breadth first backwards from the registers, so that logic
+# between a configuration register and a lane sits with the lane that
+# reads it. Cells that feed no register, such as SRAM inputs, join the
+# nearest named instance over nets of small fanout, then over any net.
+# Joined to the nearest instance either way, the clamp alarm's compare
+# sat with the register bank and crossed the die twice (run r28).
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 named = [inst for inst in cells if "." in inst.getName() or "/" in inst.getName()]
 bands = {inst.getId(): band_of(inst.getName()) for inst in named}
-spread(bands, named, 32)
+claim_fan_in(bands, named)
+spread(bands, [inst for inst in cells if inst.getId() in bands], 32)
 spread(bands, [inst for inst in cells if inst.getId() in bands], 0)
 
 cell_area = 0.0
