@@ -127,7 +127,7 @@ clean:
 # Own tests
 # ====================================================================
 
-.PHONY: check-cases check-taps check-read check-booth
+.PHONY: check-cases check-taps check-read check-booth check-compare check-fir-netlist check-equiv
 
 # The committed cases equal what the model generates now
 check-cases:
@@ -155,6 +155,18 @@ check-booth:
 	    > build/booth/build.log 2>&1
 	timeout 600 build/booth/sim | tee build/booth/sim.log
 	grep -q "^booth_rows: PASS" build/booth/sim.log
+
+# bbf against release 1.2 on every port, cycle by cycle
+check-compare:
+	BUILD_DIR=build/compare bash tests/run_compare.sh
+
+# bbf and its sequencer against release 1.2, registers matched
+check-equiv:
+	BUILD_DIR=build/equiv bash tests/run_equiv.sh
+
+# The synthesized FIR against its RTL at 6, 7 and 8 taps
+check-fir-netlist:
+	BUILD_DIR=build/firnet bash tests/run_fir_netlist.sh
 
 # ====================================================================
 # Area by unit

@@ -220,15 +220,15 @@ the ECO revision.
 Release 1.2 changes the RTL after freeze in two places, for the reasons
 given in the design specification, section 9: the coefficient read-back
 words are registered in the lanes, and the tap products leave E3 as two
-carry-save rows. Each change was read by a reviewer who had not written
-it, against the RTL before and after, both specifications and the
-locked testbench. The reviewers ran the locked bench's nine runs on
-copies of the RTL, the 7- and 8-tap runs, a harness of their own around
-the bridge, the register bank and the coefficient sets with
-asynchronous clocks, a synthesis with the project's script and, for
-the products, an exhaustive check of the rows and a random comparison
-of the FIR sum with the old RTL at 6, 7 and 8 taps. They did not run
-placement, sign-off or the ECO flow.
+carry-save rows. Each change was read in a review pass separate from
+the one that wrote it, against the RTL before and after, both
+specifications and the locked testbench. The pass ran the locked
+bench's nine runs on copies of the RTL, the 7- and 8-tap runs, a
+harness of its own around the bridge, the register bank and the
+coefficient sets with asynchronous clocks, a synthesis with the
+project's script and, for the products, an exhaustive check of the rows
+and a random comparison of the FIR sum with the old RTL at 6, 7 and 8
+taps. It did not run placement, sign-off or the ECO flow.
 
 4.2 Findings
 ------------

@@ -70,6 +70,7 @@ E0      input register (sample, valid, index)       SRAM read address latched by
 E1      history read register, flag, shift k        SRAM access, magnitude and threshold compare
 E2      rescaled history, SRAM 0 and 1 write data   arithmetic right shift of a flagged history
 E3      products as carry-save rows, gain           TAPS multiplies of 10 by 16 bits, gain lookup
+                                                    in the register bank
 E4      tap sum as carry-save rows                  3:2 reduction of all product rows
 E5      FIR sum (29 bits)                           one carry-propagate add
 E6      gain product as carry-save rows             16 rows of the sum reduced in 3:2 levels
@@ -79,7 +80,9 @@ E9      slot-state write data                       next countdown, step and cla
 ======  ==========================================  ==============================================
 
 SRAM 0 and 1 are written at E3 from the E2 registers and SRAM 2 at E10
-from the E9 registers.
+from the E9 registers. The E3 gain register of each lane sits in the
+register bank beside the gain table, so the step's way to the table and
+the gain's way back to the lane fall in separate cycles.
 
 3.2 Stage budgets
 -----------------
@@ -183,6 +186,13 @@ under ``kick_L``. Two vertical channels between the SRAMs of a row carry
 the north-south traffic, because Metal5 is the only signal layer over a
 macro. A placement strip under each SRAM's pin edge is kept for the read
 registers and the hold buffers of the SRAM inputs.
+
+The bunch counter sits at the west end of the north band, beside the
+lanes' input registers, and the event registers are placed with it, so
+the wire from the ``event_*`` pins in the east half falls in the input
+cycle, which holds no logic. Each cell joins the band of the register
+that it feeds, so logic between a configuration register and a lane is
+placed in the lane.
 
 5.3 Pins
 --------
@@ -341,6 +351,41 @@ sized at freeze. The scan netlist of release 1.2 has 751,278 um2 of
 standard cells and fills 54.38% of the core at the start of placement,
 against 52.10% at freeze, and the floorplan check holds the 52% target
 to the frozen netlist's 663,160 um2.
+
+Release 1.3 makes two more RTL changes after freeze, both for the
+placement of run r25 on revision 0.1.4, which missed the margin at two
+single-cycle paths. Neither changes a cycle of the interface.
+
+=====================================  ==========================  ==========================================
+Change                                 Files                       Reason
+=====================================  ==========================  ==========================================
+An event that arms in the cycle is     ``bbf_sequencer.sv``        The compare ran from the event bucket's
+compared by its bucket number                                      multiply by 683 through the arming to
+against 3 x ``index_q`` + 3 + lane                                 ``bucket_hit``, -0.012 ns
+Each lane's E3 gain register sits in   ``bbf_regbank.sv``,         The 32-to-1 gain lookup ran from lane 2's
+the register bank beside the table     ``bbf_gain_clamp.sv``,      step to the table and back into
+                                       ``bbf_lane.sv``             ``gain_e3`` in one cycle, -0.020 ns
+=====================================  ==========================  ==========================================
+
+The armed registers still take the bucket's slot and lane from the
+multiply. The two compares agree for every bucket up to 1295, because
+the split is exact and the lane is 0 to 2, and for every state of the
+counter. The gain is read from the table at the same edge as before, so
+a table write meets the same bunches.
+
+Synthesis now flattens the carry-save helpers (``bbf_csa_tree``,
+``bbf_booth_rows``) and the slot update into the modules that use them
+before optimization, so that the rows' constant and sign-copy bits and
+the oldest sample, which is zero below eight taps, reach no adder and
+no register. The release 1.3 netlist has 564,297 um2 of standard cells
+and 31,750 logic cells, buffers and ties aside, against 690,994 um2 and
+40,610 in release 1.2 (run r27). Its scan netlist starts placement at
+50.99% of the locked core.
+
+The plan's size of about 32,000 synthesized logic cells was corrected to
+about 37,700 at ``TAPS`` = 6, the smallest tap count accepted. Run r01
+chose 6 taps as the count nearest the plan, and the frozen netlist has
+37,697 logic cells (run r12). The release 1.3 netlist is below both.
 
 10. Implementation checks
 =========================

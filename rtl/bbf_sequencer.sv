@@ -288,7 +288,8 @@ module bbf_sequencer (
     // 0 to 2, the two compares agree for every bucket in range. The
     // running case compares against 3 x index_q + 3 + lane straight from
     // the counter, and the read index's own decode only selects the
-    // result.
+    // result. At index_q = 511, which the counter never reaches, the
+    // read index wraps to 0, and the select follows it there too.
     logic [10:0] index_bucket;
     logic        read_next;
     logic        read_first;
@@ -296,7 +297,7 @@ module bbf_sequencer (
     logic [2:0]  armed_hit;
 
     assign index_bucket = {1'b0, index_q, 1'b0} + {2'b0, index_q};
-    assign read_next    = state_run & (index_q != LAST_INDEX);
+    assign read_next    = state_run & (index_q != LAST_INDEX) & (index_q != 9'd511);
     assign read_first   = state_wait & waited_q & fiducial_e0;
 
     always_comb begin

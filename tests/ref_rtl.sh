@@ -5,7 +5,8 @@
 
 # Writes tests/ref/*_r12.sv from commit dcc8543 (release 1.2), with the
 # changed modules and the modules that instantiate them renamed *_r12,
-# so that both releases can stand in one bench or one proof.
+# so that both releases can stand in one bench or one proof, and the
+# digests of release 1.2's other RTL files in tests/ref/shared.sha256.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -25,3 +26,11 @@ for module in $MODULES; do
             -e "s/^\( *\)\($pattern\)\( *#\| u_\)/\1\2_r12\3/"
     } > "$out"
 done
+
+for file in $(git show "$COMMIT:design.json" | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do
+    module=$(basename "$file" .sv)
+    case " $MODULES " in
+        *" $module "*) ;;
+        *) echo "$(git show "$COMMIT:$file" | sha256sum | cut -d' ' -f1)  $file" ;;
+    esac
+done > tests/ref/shared.sha256
