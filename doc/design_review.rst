@@ -278,8 +278,8 @@ that covers it.
    * - C7
      - Cell area of the product rows
      - high
-     - The rows were reduced through ``bbf_csa_tree``, whose instance is synthesized apart, so their constant and sign-copy bits reached full adders and 934 tie cells a lane. The cell area grew by 12% and the starting utilization of the locked core reached 54.4%. Open: the reduction written inside ``bbf_booth_rows`` gave 631,591 um2 against 690,994, but its placement missed setup at the bucket compare and the gain lookup, so release 1.2 keeps the instance
-     - Runs r24 and r25
+     - The rows were reduced through ``bbf_csa_tree``, whose instance is synthesized apart, so their constant and sign-copy bits reached full adders and 934 tie cells a lane. The cell area grew by 12% and the starting utilization of the locked core reached 54.4%. The reduction written inside ``bbf_booth_rows`` gave 631,591 um2 against 690,994, but its placement missed setup at the bucket compare and the gain lookup, so release 1.2 keeps the instance. Closed in release 1.3: synthesis flattens the helpers before optimization, 564,297 um2 and 31,750 logic cells (section 5, R1)
+     - Runs r24, r25, r27 and r30
    * - C8
      - The tree stage at the commit of the product change alone
      - low
@@ -293,5 +293,95 @@ that covers it.
    * - C10
      - Latency, throughput, the whole-turn commit, X after reset and scan
      - none
-     - Holds. Latency stays 9 cycles and the ``gains`` run lands each write in the same cycle. The 36 product flip-flops whose input is constant 0 stay in the netlist and in the chains
+     - Holds. Latency stays 9 cycles and the ``gains`` run lands each write in the same cycle. The 36 product flip-flops whose input is constant 0 stay in the netlist and in the chains. Release 1.3 removes them in synthesis (section 5, R4)
      - The locked bench, ``make check-scan`` and ``make check-reset``
+
+5. Release 1.3 review
+=====================
+
+5.1 Scope
+---------
+
+Release 1.3 recovers the area of finding C7 in synthesis and makes two
+RTL changes after freeze for the paths that run r25 missed (design
+specification, section 9). The changes were read in a review pass
+separate from the one that wrote them, at commit bb349e1, against
+release 1.2's RTL (dcc8543), both specifications, the integration notes,
+the SDC and the sign-off configuration. The pass worked the cases below
+cycle by cycle. It ran the locked bench on the RTL (9 of 9 runs) and on
+the gate-level netlist of the project's synthesis (9 of 9),
+``tests/run_read.sh`` and ``tests/run_taps.sh``, Yosys proofs of the
+sequencer with every register free and of the whole block against
+release 1.2, an exhaustive table of the compare over every bucket, read
+index and lane, random comparisons of the FIR and the gain stage over 2
+million cycles each, and logic-only timing of both netlists. It did not
+run placement, sign-off, the ECO flow or the views. The commits after
+bb349e1 answer its findings, and the rows give the run that shows each
+answer.
+
+5.2 Findings
+------------
+
+The table lists each case worked, with its outcome and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Case worked
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - R1
+     - Synthesis change: the carry-save helpers and the slot update flattened into their users
+     - none
+     - Holds. The FIR and gain-stage netlists match their RTL, and the whole netlist passes the locked bench. No removed register is needed by scan, the bench or the specification
+     - ``make check-fir-netlist`` at 6, 7 and 8 taps, sign-off's ``gatesim`` and ``equiv``, run r27
+   * - R2
+     - RTL change: the bucket compare of an arming event by its bucket number, at buckets 0, 1295 and the slot read next, back-to-back events, an event while armed, buckets 1296 to 2047, ``ARM_TURNS`` = 0, the start of a turn, a resync and a reset
+     - none
+     - Holds. The compare agrees with release 1.2's in every case and for every bucket up to 1295
+     - ``make check-equiv`` and ``make check-compare``, scenarios 1, 2, 4 and 5
+   * - R3
+     - RTL change: the E3 gain register in the register bank, with a table write in the cycle a lane reads that step, bus reads of the table and a reset of either domain
+     - none
+     - Holds. The bunch being read gets the old value and the next one the new, as before. Bus reads do not pass through the moved register
+     - ``make check-equiv`` and ``make check-compare``, scenarios 3 to 5
+   * - R4
+     - Registers removed by synthesis: 64 a lane
+     - none
+     - Constant bits (27), merged sign copies (30) and gain-product bits that cannot reach the kick (7). Finding C10's 36 constant product flip-flops are among them
+     - The locked bench on the gate-level netlist, ``make synth-units``
+   * - R5
+     - Length of the compare's cycle at bb349e1
+     - high
+     - The multiply left the cycle, but the read index's decode, the 3 x read_index add, the lane add and the compare stood in series, and run r27 missed by 0.246 ns at placement. Fixed in two steps: the event registers sit with the counter (commit a6d88cf), and the running case compares against 3 x ``index_q`` + 3 + lane (commit deaaf1d)
+     - Runs r27 to r30
+   * - R6
+     - The compare at ``index_q`` = 511, a state the counter never reaches
+     - low
+     - Found by the formal check at commit deaaf1d: the read index wraps there and the new select did not. Fixed at commit a7ac550, so the sequencer is combinationally equivalent to release 1.2's
+     - ``make check-equiv``
+   * - R7
+     - Scan chain lengths in the integration notes
+     - medium
+     - Section 7 gave 511 flip-flops a chain, the release 1.2 figure. Fixed: 486 or 487 for the release 1.3 netlist
+     - Integration notes, section 7, and run r30's stitch
+   * - R8
+     - Freeze record, findings C7 and C10, and section 5.2 of the specification
+     - low
+     - The freeze table, the findings and the placement of the gain register did not follow the change. Fixed in the specification, sections 3.1, 5.2 and 9, and in findings C7 and C10
+     - Design specification, section 9
+   * - R9
+     - The comment in the synthesis script that every module stays apart until mapping
+     - low
+     - No longer true for the flattened helpers. Open until the next synthesis change, since a changed script starts every stage again
+     - None
+   * - R10
+     - The ``record`` check of sign-off against release 1.2's figures
+     - low
+     - Synthesized cells fall by 23%, beyond the check's tolerance. The figures are recorded again with the new base
+     - ``runs/signoff.csv``, run r30
+

@@ -224,12 +224,15 @@ r24), within the block's planned 1.5%.
 The block has ten chains. Chains 0 to 8 hold the core domain's
 flip-flops and chain 9 the AHB domain's, so no chain mixes the clocks.
 ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it. The ECO
-revision adds no flip-flop, so its chains are those of the base.
+revision adds no flip-flop, so its chains are those of the base. The
+lengths are those of the release 1.3 netlist (run r30), which has 4,377
+core flip-flops against 4,599 in release 1.2.
 
 =========  ======  ==============  ===============================
 Chain      Clock   Flip-flops      Ports
 =========  ======  ==============  ===============================
-0 to 8     clk     511 each        ``scan_in[0:8]``, ``scan_out[0:8]``
+0 to 2     clk     487 each        ``scan_in[0:2]``, ``scan_out[0:2]``
+3 to 8     clk     486 each        ``scan_in[3:8]``, ``scan_out[3:8]``
 9          hclk    82              ``scan_in[9]``, ``scan_out[9]``
 =========  ======  ==============  ===============================
 

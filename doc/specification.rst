@@ -181,7 +181,7 @@ and timing-event pins. Below it come the three lanes, lane 0 at the top.
 Each lane's three SRAMs form one row. Their pin edge faces the lane's
 logic, so each tap's multiplier sits under the pins of its history word.
 The lane's input register sits at the west end of its band, under
-``sample_L``, and its gain, clamp and output register at the east end,
+``sample_L``, and its gain multiply, clamp and output register at the east end,
 under ``kick_L``. Two vertical channels between the SRAMs of a row carry
 the north-south traffic, because Metal5 is the only signal layer over a
 macro. A placement strip under each SRAM's pin edge is kept for the read
@@ -377,7 +377,9 @@ Synthesis now flattens the carry-save helpers (``bbf_csa_tree``,
 ``bbf_booth_rows``) and the slot update into the modules that use them
 before optimization, so that the rows' constant and sign-copy bits and
 the oldest sample, which is zero below eight taps, reach no adder and
-no register. The release 1.3 netlist has 564,297 um2 of standard cells
+no register. The product rows keep 300 flip-flops a lane instead of
+348, since their constant and repeated sign bits are gone. The release
+1.3 netlist has 564,297 um2 of standard cells
 and 31,750 logic cells, buffers and ties aside, against 690,994 um2 and
 40,610 in release 1.2 (run r27). Its scan netlist starts placement at
 50.99% of the locked core.

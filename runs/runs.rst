@@ -82,6 +82,12 @@ r25   0f015d0    groute     -0.662     -1.80     +0.032       0         n/a   2,
 r25   0f015d0    final      -0.020     -0.03     +0.022       0         0     2,206,607     r25_booth_reduction.rst
 r26   dcc8543    sign-off   +0.315     0         +0.050       0         0     2,266,056     r26_release.rst
 r26   dcc8543    sign-off   +0.315     0         +0.050       0         0     2,266,998     r26_release.rst
+r27   b864b7f    placement  -0.246     -0.25     -0.512       n/a       n/a   2,070,841     r27_area_recovery.rst
+r28   a6d88cf    placement  +0.309     0         -0.499       n/a       n/a   2,072,142     r28_event_registers.rst
+r28   a6d88cf    cts        +0.268     0         +0.039       n/a       n/a   2,110,963     r28_event_registers.rst
+r29   deaaf1d    placement  +0.793     0         -0.474       n/a       n/a   2,060,094     r29_fan_in_bands.rst
+r29   deaaf1d    cts        +0.701     0         +0.034       n/a       n/a   2,100,381     r29_fan_in_bands.rst
+r29   deaaf1d    groute     +0.675     0         +0.050       0         n/a   2,113,263     r29_fan_in_bands.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).
@@ -99,7 +105,8 @@ extraction with the kit's cell Liberty. The r22 rows are the first of
 two trial runs, and the r24 sign-off rows are the base and then the ECO
 revision. The r26 rows are release 1.2, from a clean checkout, base then
 ECO revision, signed off with the release bars, with the layouts of
-r24.
+r24. Runs r27 to r29 are trials of release 1.3 that stopped before
+routing.
 r02 ran at 8 taps, every later run at 6. Runs r02 to r04 were made before
 the flow was committed, at the RTL of the commit named, and their full
 reports were not kept. Their figures are the report lines quoted in
