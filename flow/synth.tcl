@@ -31,18 +31,21 @@ if {$taps ne ""} {
 read_slang --top bbf --best-effort-hierarchy {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top bbf
 
-# The carry-save helpers and the slot update are flattened into the
-# modules that use them, before any optimization, so that synthesis sees
-# the constant and sign-copy bits they get: the Booth rows' shifted rows
-# and negate row, the product registers' constant bits in the tap sum,
-# the gain multiply's shifted rows, and the oldest sample, which is
-# zero below eight taps. Kept apart, those bits reached full adders,
-# registers and tie cells (design review, finding C7). KEEP_ARITH=1
-# keeps them apart, as release 1.2 did, for the area comparison alone.
+# The carry-save helpers, the slot update and the history wrapper are
+# flattened into the modules that use them, before any optimization, so
+# that synthesis sees the constant and sign-copy bits they get: the
+# Booth rows' shifted rows and negate row, the product registers'
+# constant bits in the tap sum, the gain multiply's shifted rows, and
+# the oldest sample, which is zero below eight taps. Kept apart, those
+# bits reached full adders, registers and gates (design review, finding
+# C7). Gates on the oldest sample's SRAM data were left with a constant
+# input, which timing repair does not see, and broke the pins' slew limit
+# (run r30). KEEP_ARITH=1 keeps the modules apart, as release 1.2 did,
+# for the area comparison alone.
 set keep_arith [expr {[info exists ::env(KEEP_ARITH)] && $::env(KEEP_ARITH) eq "1"}]
 if {!$keep_arith} {
     setattr -mod -set keep_hierarchy 1 *
-    setattr -mod -unset keep_hierarchy {bbf_csa_tree$*} {bbf_booth_rows$*} {bbf_slot_update$*}
+    setattr -mod -unset keep_hierarchy {bbf_csa_tree$*} {bbf_booth_rows$*} {bbf_slot_update$*} {bbf_history$*}
     flatten
     setattr -mod -unset keep_hierarchy *
     hierarchy -top bbf
@@ -52,9 +55,9 @@ if {!$keep_arith} {
 # Generic synthesis
 # ====================================================================
 
-# Every module instance stays a module of its own until mapping is done.
-# The lanes' valid pipelines are equal, and opt_merge on a flat design
-# would leave one set of those registers for all three lanes.
+# Every other module instance stays a module of its own until mapping is
+# done. The lanes' valid pipelines are equal, and opt_merge on a flat
+# design would leave one set of those registers for all three lanes.
 # Sums use carry-save trees and Kogge-Stone carry chains. The default
 # ripple carry left 20-gate chains in the product and gain stages.
 synth -top bbf -booth -arith_tree -extra-map +/choices/kogge-stone.v -noabc -run begin:check
