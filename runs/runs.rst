@@ -88,6 +88,11 @@ r28   a6d88cf    cts        +0.268     0         +0.039       n/a       n/a   2,
 r29   deaaf1d    placement  +0.793     0         -0.474       n/a       n/a   2,060,094     r29_fan_in_bands.rst
 r29   deaaf1d    cts        +0.701     0         +0.034       n/a       n/a   2,100,381     r29_fan_in_bands.rst
 r29   deaaf1d    groute     +0.675     0         +0.050       0         n/a   2,113,263     r29_fan_in_bands.rst
+r30   a7ac550    placement  +0.775     0         -0.493       n/a       n/a   2,058,302     r30_release13_base.rst
+r30   a7ac550    cts        +0.232     0         +0.025       n/a       n/a   2,099,447     r30_release13_base.rst
+r30   a7ac550    groute     +0.261     0         +0.035       0         n/a   2,112,117     r30_release13_base.rst
+r30   a7ac550    final      +0.480     0         +0.045       0         0     2,112,701     r30_release13_base.rst
+r30   a7ac550    sign-off   +0.606     0         +0.060       0         0     2,112,701     r30_release13_base.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).
@@ -106,7 +111,8 @@ two trial runs, and the r24 sign-off rows are the base and then the ECO
 revision. The r26 rows are release 1.2, from a clean checkout, base then
 ECO revision, signed off with the release bars, with the layouts of
 r24. Runs r27 to r29 are trials of release 1.3 that stopped before
-routing.
+routing. The r30 final row is the flow's extracted timing on revision
+0.1.4, and its sign-off row failed the electrical check (record r30).
 r02 ran at 8 taps, every later run at 6. Runs r02 to r04 were made before
 the flow was committed, at the RTL of the commit named, and their full
 reports were not kept. Their figures are the report lines quoted in

@@ -43,7 +43,7 @@ figures equal those of its development run r24 (section Release 1.2).
 | DRC, LVS | clean | 0 DRC violations, LVS match | the same |
 | SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | within at all 18 pins |
 | ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (90 with diodes), 0 moved |
-| Synthesized cells | about 32,000 planned | 40,610 (buffers and ties aside) | 40,573 |
+| Synthesized cells | about 32,000 planned, corrected to about 37,700 at `TAPS` = 6, the smallest tap count accepted (specification, section 9; runs r01 and r12) | 40,610 (buffers and ties aside) | 40,573 |
 | Placed cells | | 59,080, utilization 58.5% | 59,170 |
 | Mutants caught | | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 |
 
@@ -205,6 +205,46 @@ Open at release 1.0 (r19):
 
 ## Status
 
+### Release 1.3, in development
+
+Release 1.3 recovers the cell area of design review finding C7 and keeps
+the release 1.2 margin. It is not released: the last commit's base
+revision is being built in run r31, and neither revision has passed
+sign-off at that commit. Figures in this subsection name their runs.
+
+- Synthesis flattens the carry-save helpers, the slot update and the
+  history wrapper into their users before optimization. The netlist has
+  564,352 um2 of standard cells and 31,753 logic cells, buffers and ties
+  aside (commit f4e1be4), against 690,994 um2 and 40,610 in release 1.2
+  and the targets of 636,000 um2 and 37,697. `make synth-units` gives
+  the area, flip-flops and constant pins by unit beside releases 1.2's
+  and run r25's (record r27).
+- Two RTL changes after freeze, for the paths that run r25 missed: the
+  sequencer compares an arming event by its bucket number against the
+  counter, and the register bank registers each lane's E3 gain beside
+  the table (specification, section 9). The floorplan places the event
+  registers with the counter and bands each cell with the register it
+  feeds (runs r27 to r29). `make check-equiv` proves the sequencer and
+  the whole block equivalent to release 1.2's RTL, `make check-compare`
+  runs both side by side on every port through five scenarios, and
+  `make check-fir-netlist` compares the synthesized FIR with its RTL at
+  6, 7 and 8 taps. Each fails on the mutated inputs of its record.
+- A review pass read the changes (design review, section 5). Its one
+  high finding, the length of the first compare, is answered by runs r28
+  to r30.
+- Run r30 (commit a7ac550) routed the base with +0.606 ns of setup in
+  sign-off and +0.480 ns on revision 0.1.4 (`make check-margin`), hold
+  +0.045 ns at worst, 756,850 um2 of placed cells against the new goal
+  of 879,549, and 95.96 mW on the bench workload. Its sign-off failed the
+  electrical check at 26 SRAM data pins, which commit f4e1be4 answers in
+  synthesis (record r30).
+
+Open for release 1.3: the base and ECO revisions signed off with
+`--record` at the last commit, the hand-off views and their check, the
+ECO record on the new base, and the release run.
+
+### Release 1.2
+
 Release 1.2 is commit dcc8543 (tag `v1.2`). Both revisions were built
 from a fresh clone and signed off with the release bars in run r26, and
 pass every own check. Its figures and layouts equal those of
@@ -220,8 +260,9 @@ Closed:
   the RTL against the model at 7 and 8 taps. The `gains` run places a
   bus write between two chosen bunches and catches the last surviving
   mutant (30 of 30 caught).
-- The two RTL changes of release 1.2, each read by a reviewer who had not
-  written it (design review, section 4), with benches of their own:
+- The two RTL changes of release 1.2, each read in a review pass apart
+  from the one that wrote it (design review, section 4), with benches of
+  their own:
   `make check-read` (coefficient reads across lanes, commits and both
   resets, 5 of 5 scenarios, all five failing on the RTL without the read
   wait) and `make check-booth` (all 67,108,864 products of the Booth
@@ -279,6 +320,7 @@ Open:
   um2 of cells (design review, finding C7). Reduced inside the module
   (run r25), the netlist missed the margin at the sequencer's bucket
   compare and lane 2's gain lookup, so release 1.2 keeps the larger one.
+  Release 1.3 closes it in synthesis once signed off.
 - The `gains` run locks the bus clock to the core clock, so in that run
   `hclk` has the core clock's period rather than 20 ns.
 - `signoff run --early` on the ECO's synthesized netlist lists one open
@@ -321,7 +363,8 @@ signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants
 
 `.ci/run` installs what it needs and runs this command, the own tests
 (`make check-cases`, `make check-taps`, `make check-read`, `make
-check-booth`), the flow through global
+check-booth`, `make check-compare`, `make check-equiv`, `make
+check-fir-netlist`), the flow through global
 placement (`make ci-flow`), the floorplan check (`make
 check-floorplan`), the check of the IR-drop feed points (`make
 check-power-sources`) and `signoff run --early` on the placed database.
