@@ -17,8 +17,8 @@ THREADS=8 SIGNOFF_FLAGS=--record``. The RTL and flow are those of run
 r29 with the compare's select at ``index_q`` = 511 (design review,
 finding R6). Sign-off of the base failed its electrical check, so
 commit f4e1be4 changes synthesis again and run r31 builds the base once
-more. The ECO revision of this run was still being built when this
-record was written, and its figures are not given.
+more. The ECO revision of this run was routed but not signed off when
+this record was written (section 4).
 
 .. image:: img/r30_routed.png
    :width: 600
@@ -125,5 +125,9 @@ known.
   again at commit f4e1be4.
 - ``--record`` rewrote ``runs/signoff.csv`` with this failing run's
   figures. That file was not committed.
-- The ECO revision of this run had not finished when the record was
-  written.
+- The ECO revision of this run was routed but not signed off when the
+  record was written. Its gate patch regenerated on the new base has
+  the structure of run r24's: 42 of 4,459 registers change and 42 gates
+  are added, 14 a lane, and its final database has +0.480 ns of setup
+  and +0.045 ns of hold in the flow's extracted timing on revision
+  0.1.4. Its count, frozen check and sign-off were not run.
