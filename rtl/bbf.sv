@@ -46,7 +46,6 @@ module bbf #(
     // ================================================================
 
     logic core_rst_n;
-    logic bus_rst_n;
 
     bbf_reset_sync u_core_reset_sync (
         .clk       (clk),
@@ -55,14 +54,8 @@ module bbf #(
         .rst_n_out (core_rst_n)
     );
 
-    // The core reset brought into the AHB domain resets only the
-    // handshake state of the bridge.
-    bbf_reset_sync u_bus_reset_sync (
-        .clk       (hclk),
-        .rst_n_in  (rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (bus_rst_n)
-    );
+    // The AHB domain takes no reset from rst_n. It sees a core reset only
+    // through the core's ready and acknowledge and their synchronizers.
 
     // ================================================================
     // Bus bridge
@@ -82,7 +75,6 @@ module bbf #(
     bbf_ahb_bridge u_bridge (
         .hclk            (hclk),
         .hresetn         (hresetn),
-        .bus_rst_n       (bus_rst_n),
         .hsel            (hsel),
         .haddr           (haddr),
         .htrans          (htrans),

@@ -5,7 +5,6 @@
 module bbf_ahb_bridge (
     input  logic        hclk,
     input  logic        hresetn,
-    input  logic        bus_rst_n,
 
     input  logic        hsel,
     input  logic [11:0] haddr,
@@ -34,19 +33,28 @@ module bbf_ahb_bridge (
     // Synchronizers
     // ================================================================
 
+    // The synchronizers have no reset. A core reset clears the core's
+    // ready and acknowledge flip-flops, and these follow them within two
+    // hclk edges, so no reset edge reaches the bridge's state except
+    // through them. Both resets are held together at power-up, so they
+    // read 0 before the bridge accepts its first address phase.
     logic acknowledge_sync;
     logic ready_sync;
 
-    bbf_sync2 u_acknowledge_sync (
+    bbf_sync2 #(
+        .RESET (1'b0)
+    ) u_acknowledge_sync (
         .clk   (hclk),
-        .rst_n (bus_rst_n),
+        .rst_n (1'b1),
         .d     (acknowledge),
         .q     (acknowledge_sync)
     );
 
-    bbf_sync2 u_ready_sync (
+    bbf_sync2 #(
+        .RESET (1'b0)
+    ) u_ready_sync (
         .clk   (hclk),
-        .rst_n (bus_rst_n),
+        .rst_n (1'b1),
         .d     (ready),
         .q     (ready_sync)
     );
@@ -55,18 +63,29 @@ module bbf_ahb_bridge (
     // Data phase
     // ================================================================
 
+    // hresetn enters the phase as data, so the phase clears at the first
+    // hclk edge at which hresetn is low, and an edge close to its fall
+    // may take each bit's old or new value. No state's code holds the
+    // bits of PHASE_PENDING unless it is PHASE_PENDING, so a torn phase
+    // names no access that the bus did not leave waiting for the
+    // handshake, and the next edge, still in reset, clears it.
     typedef enum logic [2:0] {
-        PHASE_IDLE        = 3'd0,
-        PHASE_PENDING     = 3'd1,
-        PHASE_CROSSING    = 3'd2,
-        PHASE_ERROR_FIRST = 3'd3,
-        PHASE_ERROR_LAST  = 3'd4
+        PHASE_IDLE        = 3'b000,
+        PHASE_PENDING     = 3'b001,
+        PHASE_CROSSING    = 3'b010,
+        PHASE_ERROR_FIRST = 3'b100,
+        PHASE_ERROR_LAST  = 3'b110
     } phase_t;
 
     phase_t      phase_q;
+    phase_t      phase_next;
     logic [9:0]  pending_address_q;
     logic        pending_write_q;
+    logic [15:0] pending_write_data_q;
+    logic        data_first_q;
     logic [31:0] hrdata_q;
+    logic        hreadyout_q;
+    logic        hresp_q;
     logic        request_q;
     logic        accept;
     logic        format_error;
@@ -80,46 +99,63 @@ module bbf_ahb_bridge (
     assign start_request  = (phase_q == PHASE_PENDING) & ready_sync & handshake_idle;
     assign read_done      = (phase_q == PHASE_CROSSING) & ready_sync & acknowledge_sync & ~access_error & ~hold_write;
 
-    // A core reset clears the ready synchronizer at once, which ends a
-    // waiting or crossing transfer with ERROR.
-    always_ff @(posedge hclk or negedge hresetn) begin
+    // A core reset reaches the phase through the ready synchronizer, which
+    // ends a waiting or crossing transfer with ERROR.
+    always_comb begin
+        phase_next = phase_q;
+        case (phase_q)
+            PHASE_IDLE,
+            PHASE_ERROR_LAST: begin
+                if (accept && (format_error || !ready_sync)) begin
+                    phase_next = PHASE_ERROR_FIRST;
+                end else if (accept) begin
+                    phase_next = PHASE_PENDING;
+                end else begin
+                    phase_next = PHASE_IDLE;
+                end
+            end
+            PHASE_PENDING: begin
+                if (!ready_sync) begin
+                    phase_next = PHASE_ERROR_FIRST;
+                end else if (handshake_idle) begin
+                    phase_next = PHASE_CROSSING;
+                end
+            end
+            PHASE_CROSSING: begin
+                if (!ready_sync) begin
+                    phase_next = PHASE_ERROR_FIRST;
+                end else if (acknowledge_sync && access_error) begin
+                    phase_next = PHASE_ERROR_FIRST;
+                end else if (acknowledge_sync) begin
+                    phase_next = PHASE_IDLE;
+                end
+            end
+            PHASE_ERROR_FIRST: begin
+                phase_next = PHASE_ERROR_LAST;
+            end
+            default: begin
+                phase_next = PHASE_IDLE;
+            end
+        endcase
+    end
+
+    always_ff @(posedge hclk) begin
         if (!hresetn) begin
             phase_q <= PHASE_IDLE;
         end else begin
-            case (phase_q)
-                PHASE_IDLE,
-                PHASE_ERROR_LAST: begin
-                    if (accept && (format_error || !ready_sync)) begin
-                        phase_q <= PHASE_ERROR_FIRST;
-                    end else if (accept) begin
-                        phase_q <= PHASE_PENDING;
-                    end else begin
-                        phase_q <= PHASE_IDLE;
-                    end
-                end
-                PHASE_PENDING: begin
-                    if (!ready_sync) begin
-                        phase_q <= PHASE_ERROR_FIRST;
-                    end else if (handshake_idle) begin
-                        phase_q <= PHASE_CROSSING;
-                    end
-                end
-                PHASE_CROSSING: begin
-                    if (!ready_sync) begin
-                        phase_q <= PHASE_ERROR_FIRST;
-                    end else if (acknowledge_sync && access_error) begin
-                        phase_q <= PHASE_ERROR_FIRST;
-                    end else if (acknowledge_sync) begin
-                        phase_q <= PHASE_IDLE;
-                    end
-                end
-                PHASE_ERROR_FIRST: begin
-                    phase_q <= PHASE_ERROR_LAST;
-                end
-                default: begin
-                    phase_q <= PHASE_IDLE;
-                end
-            endcase
+            phase_q <= phase_next;
+        end
+    end
+
+    // The bus outputs take hresetn at once. They feed no flip-flop of the
+    // block, and outside reset they equal the decode of the phase.
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            hreadyout_q <= 1'b1;
+            hresp_q     <= 1'b0;
+        end else begin
+            hreadyout_q <= (phase_next == PHASE_IDLE) | (phase_next == PHASE_ERROR_LAST);
+            hresp_q     <= (phase_next == PHASE_ERROR_FIRST) | (phase_next == PHASE_ERROR_LAST);
         end
     end
 
@@ -127,6 +163,16 @@ module bbf_ahb_bridge (
         if (accept) begin
             pending_address_q <= haddr[11:2];
             pending_write_q   <= hwrite;
+        end
+    end
+
+    // The write data is taken at the first edge of the data phase, so an
+    // access handed to the core later carries the data of its own data
+    // phase, also when an AHB reset has since reached the master.
+    always_ff @(posedge hclk) begin
+        data_first_q <= accept;
+        if (data_first_q) begin
+            pending_write_data_q <= hwdata;
         end
     end
 
@@ -138,18 +184,21 @@ module bbf_ahb_bridge (
         end
     end
 
-    assign hreadyout = (phase_q == PHASE_IDLE) | (phase_q == PHASE_ERROR_LAST);
-    assign hresp     = (phase_q == PHASE_ERROR_FIRST) | (phase_q == PHASE_ERROR_LAST);
+    assign hreadyout = hreadyout_q;
+    assign hresp     = hresp_q;
     assign hrdata    = hrdata_q;
 
     // ================================================================
     // Request and holding registers
     // ================================================================
 
-    // The request is reset by the core reset only. After an AHB reset it
-    // runs its handshake to the end, and the next access waits for it.
-    always_ff @(posedge hclk or negedge bus_rst_n) begin
-        if (!bus_rst_n) begin
+    // No reset clears the request or the holding registers at once, and
+    // their inputs come from flip-flops that no reset clears at once, so
+    // a reset edge cannot load them in part. hresetn leaves a handshake
+    // in progress to run to its end, and the next access waits for it.
+    // A core reset drops the request through the ready synchronizer.
+    always_ff @(posedge hclk) begin
+        if (!ready_sync) begin
             request_q <= 1'b0;
         end else if (start_request) begin
             request_q <= 1'b1;
@@ -162,7 +211,7 @@ module bbf_ahb_bridge (
         if (start_request) begin
             hold_address    <= pending_address_q;
             hold_write      <= pending_write_q;
-            hold_write_data <= hwdata;
+            hold_write_data <= data_first_q ? hwdata : pending_write_data_q;
         end
     end
 

@@ -224,6 +224,7 @@ module bbf_sequencer (
 
     logic detect_any;
     logic arm_q;
+    logic armed_live;
 
     assign detect_any = |detect;
 
@@ -237,6 +238,11 @@ module bbf_sequencer (
             arm_q <= arm;
         end
     end
+
+    // A detection at this edge ends the arming that detected, unless an
+    // event replaced that arming at the edge before. The arming is live
+    // for an event at this edge only if no such detection ends it.
+    assign armed_live = armed & ~(detect_any & ~arm_q);
 
     logic       armed_next;
     logic [1:0] armed_lane_next;
@@ -253,7 +259,7 @@ module bbf_sequencer (
             armed_lane_next  = bucket_lane;
             armed_index_next = bucket_index;
             remaining_next   = arm_turns;
-        end else if (armed && detect_any && !arm_q) begin
+        end else if (armed && !armed_live) begin
             armed_next     = 1'b0;
             remaining_next = '0;
         end else if (armed && turn_start_e0) begin
@@ -326,7 +332,7 @@ module bbf_sequencer (
             event_overrun <= 1'b0;
             event_range   <= 1'b0;
         end else begin
-            event_overrun <= arm & armed;
+            event_overrun <= arm & armed_live;
             event_range   <= event_valid_q & ~bucket_in_range;
         end
     end
