@@ -168,7 +168,7 @@ module bbf_ahb_bridge (
 
     // The write data is taken at the first edge of the data phase, so an
     // access handed to the core later carries the data of its own data
-    // phase, also when an AHB reset has since reached the master.
+    // phase.
     always_ff @(posedge hclk) begin
         data_first_q <= accept;
         if (data_first_q) begin
@@ -193,14 +193,16 @@ module bbf_ahb_bridge (
     // ================================================================
 
     // No reset clears the request or the holding registers at once, and
-    // their inputs come from flip-flops that no reset clears at once, so
-    // a reset edge cannot load them in part. hresetn leaves a handshake
-    // in progress to run to its end, and the next access waits for it.
-    // A core reset drops the request through the ready synchronizer.
+    // their enables come from flip-flops that no reset clears at once, so
+    // a reset edge cannot load them in part. The request alone also takes
+    // hresetn as data, so an AHB reset before the edge that would raise it
+    // drops the access, and one close to that edge raises it or not. A
+    // handshake in progress runs to its end, and the next access waits for
+    // it. A core reset drops the request through the ready synchronizer.
     always_ff @(posedge hclk) begin
         if (!ready_sync) begin
             request_q <= 1'b0;
-        end else if (start_request) begin
+        end else if (start_request && hresetn) begin
             request_q <= 1'b1;
         end else if (acknowledge_sync) begin
             request_q <= 1'b0;

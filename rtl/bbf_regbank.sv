@@ -58,7 +58,13 @@ module bbf_regbank #(
     logic request_delayed_q;
     logic request_rise;
 
-    bbf_sync2 u_request_sync (
+    // The synchronizer resets high like the edge detector. The bridge drops
+    // a request only once it sees ready low, after a short core reset has
+    // ended, and a synchronizer reset low would take the old request for a
+    // new rise.
+    bbf_sync2 #(
+        .RESET_VALUE (1'b1)
+    ) u_request_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (request),
