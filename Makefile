@@ -169,6 +169,40 @@ check-fir-netlist:
 	BUILD_DIR=build/firnet bash tests/run_fir_netlist.sh
 
 # ====================================================================
+# Mends of the event overrun and the bridge's reset crossings
+# ====================================================================
+
+.PHONY: check-overrun check-reset-cross check-reset-cross-async check-mends-base check-short-reset check-short-reset-base
+
+# Overrun after a detection or an expiry, at 6 and 8 taps
+check-overrun:
+	BUILD_DIR=build/mends bash tests/run_overrun.sh
+
+# The bridge netlist with resets inside setup, and its reset structure,
+# with a master that meets the port timing at a reset
+check-reset-cross:
+	MASTERS=0:held BUILD_DIR=build/mends bash tests/run_reset_cross.sh
+
+# The same with a master that clears its outputs at once, which hwdata's
+# port timing does not allow
+check-reset-cross-async:
+	MASTERS=1:async BUILD_DIR=build/mends/async bash tests/run_reset_cross.sh
+
+# Both checks fail on the pre-mend RTL, and on the defects alone
+check-mends-base:
+	PRE_MEND=1 BUILD_DIR=build/mends bash tests/run_overrun.sh
+	PRE_MEND=1 BUILD_DIR=build/mends bash tests/run_reset_cross.sh
+	@echo "check-mends-base: both checks fail on the pre-mend RTL"
+
+# Short core resets across a register write, on bbf
+check-short-reset:
+	BUILD_DIR=build/mends bash tests/run_short_reset.sh
+
+# The same bench finds the write performed twice before the short reset mend
+check-short-reset-base:
+	BASE=2c5496f BUILD_DIR=build/mends bash tests/run_short_reset.sh
+
+# ====================================================================
 # Area by unit
 # ====================================================================
 

@@ -132,8 +132,9 @@ Port register skew, ``clk``, slow          0.179         0.179
 The figures come from run r24. The ECO revision keeps the base clock
 tree, and its arrivals equal the base's to the picosecond.
 
-The hand-off SDC was read in an STA session that never loaded the
-sign-off tool's Tcl helper, and its port slacks were compared with those
+The hand-off SDC propagates both clocks on its own, with no flag of the
+flow. It was read in an STA session that never loaded the sign-off
+tool's Tcl helper and set no variable of the flow, and its port slacks were compared with those
 of the project's SDC on the same database and SPEF: setup at the slow
 corner and hold at the fast corner. For both revisions and both modes
 the largest difference was 0.5 ps in run r24 (309 slacks in functional
@@ -176,14 +177,27 @@ A reset of one domain alone behaves as follows (interface specification,
 section 2):
 
 - A core reset alone returns every core register to its reset value,
-  zeroes the kicks and drops any armed event. The AHB side of the
-  handshake is reset too, so a transfer that the core has not yet
-  acknowledged ends with ERROR, and every access ends with ERROR until
-  ``STATUS.READY`` is 1 after the first history clear.
+  zeroes the kicks and drops any armed event. The bridge sees the
+  core's ready fall through its synchronizer and drops its request, so a
+  transfer that the core has not yet acknowledged ends with ERROR, and
+  every access ends with ERROR until ``STATUS.READY`` is 1 after the
+  first history clear.
 - An AHB reset alone abandons the transfer on the bus and leaves the core
   filtering with its present configuration. An access already handed to
   the core completes there, and no new access reaches the core until
   that handshake has finished.
+
+``hresetn`` clears the bus outputs at once, and the bridge's phase and
+the raising of its request at the next ``hclk`` edge. The flip-flops
+that it clears at once feed no other flip-flop, and the AHB domain takes
+no reset from ``rst_n``. A reset edge close to an ``hclk`` edge therefore
+cannot load the bridge's request, holding registers, phase or read data
+in part. An access that is not handed to the core before ``hresetn``
+falls is dropped. The AHB inputs must still meet their budgets at that
+edge, so the bus master must not clear ``hwdata`` at once at its reset
+(interface specification, section 1.2). A master that does can tear the
+data of a write handed to the core at the first edge of its data phase
+(section 9).
 
 At power-up both resets must be asserted together, each for at least two
 cycles of its own clock.
@@ -237,8 +251,8 @@ Chain      Clock   Flip-flops      Ports
 =========  ======  ==============  ===============================
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-25 MHz. ``test_mode`` passes ``rst_n`` straight through both reset
-synchronizers, ``scan_en`` opens the clock gates, and the SRAM enables
+25 MHz. ``test_mode`` passes ``rst_n`` straight through the core reset
+synchronizer, ``scan_en`` opens the clock gates, and the SRAM enables
 are held off. In functional operation ``scan_en``, ``test_mode`` and
 ``scan_in`` must be held low.
 
@@ -445,3 +459,11 @@ both revisions once their views are built.
 - The ECO revision's re-injection rule was checked against the reference
   model in the bench, and its netlist was proved equivalent to its RTL. It
   was not run on the FPGA processor, which keeps the base behaviour.
+- Reset edges inside a setup window were simulated on the bridge's
+  netlist, with each flip-flop taking its old or new value, around a
+  model of the core's side of the handshake (``make check-reset-cross``),
+  and short core resets across a register write on the whole block's RTL
+  (``make check-short-reset``). Neither ran on the final netlist. With a
+  master that clears ``hwdata`` at once at its reset, which section 5
+  rules out, 12 of 708 trials hand a write with torn data to the core
+  (``make check-reset-cross-async``).

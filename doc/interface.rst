@@ -78,7 +78,12 @@ Ports                                            Input max  Output max
 ``hrdata``, ``hreadyout``, ``hresp``                        9.0 ns
 ===============================================  =========  ==========
 
-Every minimum delay is 0 ns.
+Every minimum delay is 0 ns. The AHB inputs must meet their budgets at
+every ``hclk`` edge, also when ``hresetn`` falls, so a bus master must not
+clear ``hwdata`` at once at its reset. The bridge keeps an access whole
+when a master's address and control change at once, but a write handed
+to the core at the first edge of its data phase takes ``hwdata`` at that
+edge.
 
 2. Clocks, resets and modes
 ===========================
@@ -101,9 +106,10 @@ two ``clk`` edges. A core reset alone has this effect:
 
 * every core register returns to its reset value, the kicks are zero and
   any armed event is dropped;
-* the AHB side of the handshake is reset through its own synchronizer,
-  and a transfer on the bus that the core has not yet acknowledged ends
-  with ERROR;
+* the AHB side of the handshake sees the core reset through the
+  synchronizers of the core's ready and acknowledge and drops its
+  request. A transfer on the bus that the core has not yet acknowledged
+  ends with ERROR;
 * every AHB access ends with ERROR until the core is out of reset and its
   first history clear has finished (``STATUS.READY`` = 1);
 * after release the sequencer clears the history (section 3.2) and then
@@ -115,9 +121,13 @@ two ``clk`` edges. A core reset alone has this effect:
 ``hresetn`` is used directly in the AHB domain. It asserts asynchronously
 and is released in step with ``hclk``. An AHB reset alone abandons the
 transfer on the bus and leaves the core filtering with its present
-configuration. A register access that was already handed to the core
-completes in the core, and the bridge lets no new access reach the core
-until that handshake has finished (section 5.4). The bridge accepts an
+configuration. An access is handed to the core at the first ``hclk``
+edge of its data phase at which no earlier handshake is in progress. An
+AHB reset asserted before that edge, with the bridge's setup time to
+spare, drops it. A later one lets it be handed over, and it then
+completes in the core. The bridge lets
+no new access reach the core until that handshake has finished (section
+5.4). The bridge accepts an
 address phase in the first ``hclk`` cycle after ``hresetn`` is released,
 and holds its data phase with wait states until the core can take it.
 
@@ -136,8 +146,8 @@ func   0        0          8.525 ns  20 ns     normal operation
 shift  1        1          40 ns     40 ns     chains shift, SRAMs disabled
 =====  =======  =========  ========  ========  ==================================
 
-With ``test_mode`` high both reset synchronizers pass ``rst_n`` straight
-through, so the tester controls the resets. Clock gates are opened by
+With ``test_mode`` high the core reset synchronizer passes ``rst_n``
+straight through, so the tester controls the resets. Clock gates are opened by
 ``scan_en``. SRAM enables are held off while ``scan_en`` is 1. Chains
 never mix the two clock domains.
 
@@ -183,7 +193,10 @@ injected.
 
 ``COMMAND.RESYNC`` empties the pipelines. No kick of a bunch that arrived
 before the command is driven after the cycle in which the core acts on
-it, and every history write of such a bunch is dropped.
+it, and every history write of such a bunch is dropped. For such a bunch
+it is free whether a detection counts and disarms the event, whether
+bunch 0 counts the arming down, and whether a clamp alarm is raised. A
+RESYNC during CLEAR restarts the clear.
 
 3.3 Latency
 -----------
@@ -299,8 +312,10 @@ arming is in force for the samples from cycle t + 1 on.
 
 The detector is armed while its remaining count is not zero. The count
 falls by one at every valid sample with index 0, after that sample has
-been compared, so an event covers the rest of its own turn and
-``ARM_TURNS`` - 1 further turns. A valid sample that detects (section 3.4) disarms the
+been compared, so an event covers the rest of its own turn,
+``ARM_TURNS`` - 1 further turns and the bunch 0 that follows them. In
+CLEAR and WAIT its own turn is empty. A valid sample that detects
+(section 3.4) disarms the
 detector for the samples that follow it and counts in ``DETECT_COUNT``.
 
 Requests can meet in one cycle. The order is fixed as follows:
@@ -361,7 +376,11 @@ L is the lane (0 to 2) and j the tap (0 to TAPS - 1). Coefficient
 addresses of taps at or above TAPS are unmapped. Coefficients read back
 sign-extended to 32 bits. ``STATUS.READY`` is 1 once the core is out of
 reset and has finished its first history clear. A write of 1 to a
-``STICKY`` bit clears it, and a set in the same cycle wins. ``ARM_STATUS``
+``STICKY`` bit clears it, and a set in the same cycle wins. FIDUCIAL,
+EVENT_OVERRUN and EVENT_RANGE are set three core cycles after their
+input, and CLAMP_ALARM[L] two cycles after the kick of its bunch. A
+write takes effect in the three lanes from one bunch on, and which
+bunch, within the access, is free. ``ARM_STATUS``
 reads 0 in both fields while the detector is disarmed. ``TURN_COUNT`` and
 ``DETECT_COUNT`` are cleared only by a core reset. While no transfer is
 in its data phase the slave drives ``hreadyout`` high and ``hresp`` low.
@@ -395,13 +414,22 @@ takes it, so that neither the tap select nor the word crosses the die
 and the lane's multiplexer in one cycle. An active read returns the set
 in force in the core cycle after the core takes the request.
 
+An access with no handshake in progress ends 4 to 5 ``hclk`` cycles
+plus 4 to 5 ``clk`` cycles after its address phase, and a coefficient
+read one ``clk`` cycle later. An access right behind another waits up to
+2 ``hclk`` cycles plus 3 ``clk`` cycles more for the handshake to return
+to idle. A staged write during a pending commit also waits for the load.
+
 The handshake follows these rules at a reset:
 
-* ``hresetn`` does not reset the request or the handshake state. A
-  handshake in progress runs to its end, its result is discarded, and the
-  next access waits for it.
-* a core reset resets the handshake on both sides. A transfer waiting for
-  the core ends with ERROR.
+* ``hresetn`` does not reset the request, the holding registers or the
+  synchronizers. A handshake in progress runs to its end, its result is
+  discarded, and the next access waits for it.
+* a core reset resets the core's side at once. The bridge sees the
+  core's ready fall through its synchronizer and drops the request. A
+  transfer that the core has not acknowledged ends with ERROR, and one
+  that it has acknowledged ends with OKAY and the register's value, or
+  with ERROR.
 * the core acts only on a rising request that it has seen low since its
   own reset.
 

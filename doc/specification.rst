@@ -373,21 +373,67 @@ the split is exact and the lane is 0 to 2, and for every state of the
 counter. The gain is read from the table at the same edge as before, so
 a table write meets the same bunches.
 
-Synthesis now flattens the carry-save helpers (``bbf_csa_tree``,
-``bbf_booth_rows``) and the slot update into the modules that use them
-before optimization, so that the rows' constant and sign-copy bits and
-the oldest sample, which is zero below eight taps, reach no adder and
-no register. The product rows keep 300 flip-flops a lane instead of
-348, since their constant and repeated sign bits are gone. The release
-1.3 netlist has 564,297 um2 of standard cells
-and 31,750 logic cells, buffers and ties aside, against 690,994 um2 and
-40,610 in release 1.2 (run r27). Its scan netlist starts placement at
-50.99% of the locked core.
+Three further RTL changes after freeze mend defects that a reading of
+the RTL against the interface specification found. Each has a bench of
+its own that fails on the RTL before the change (section 10).
 
-The plan's size of about 32,000 synthesized logic cells was corrected to
-about 37,700 at ``TAPS`` = 6, the smallest tap count accepted. Run r01
-chose 6 taps as the count nearest the plan, and the frozen netlist has
-37,697 logic cells (run r12). The release 1.3 netlist is below both.
+=====================================  ==========================  ==========================================
+Change                                 Files                       Reason
+=====================================  ==========================  ==========================================
+An event sets ``EVENT_OVERRUN`` only   ``bbf_sequencer.sv``        An event one cycle after a detecting
+if the arming that it replaces is                                  bunch set ``STICKY.EVENT_OVERRUN``,
+still live, as the arming update                                   although the detection had disarmed
+already judged it                                                  the detector (interface specification,
+                                                                   section 4), since a detection reaches
+                                                                   the sequencer a cycle after an event
+``hresetn`` enters the bridge's        ``bbf_ahb_bridge.sv``,      A fall of ``hresetn`` just before the
+phase and the request's set term on    ``bbf_sync2.sv``            edge that raises the request cleared the
+an ``hclk`` edge, only the bus                                     phase at once, so the request and the
+outputs take it at once, and the                                   holding registers, which it does not
+write data is held from the first                                  clear, could load in part and repeat a
+edge of the data phase                                             write or perform one nobody issued
+The AHB domain takes no reset from     ``bbf.sv``,                 A core reset cleared the ready and
+``rst_n``. Its synchronizers have no   ``bbf_ahb_bridge.sv``,      acknowledge synchronizers at once, so
+reset, and a low ``ready`` drops the   ``bbf_regbank.sv``          the phase and ``hrdata``, which it does
+request. The core's request                                        not clear, could end a read with OKAY
+synchronizer resets high, like its                                 and data loaded in part. The request now
+edge detector                                                      falls after a short core reset has
+                                                                   ended, and a synchronizer reset low
+                                                                   would take it for a new one
+=====================================  ==========================  ==========================================
+
+After these changes no flip-flop that a reset clears at once feeds,
+within one cycle, a flip-flop of the same clock that the reset does not
+clear, apart from the core domain, where the core reset clears every
+register whose value outlives it. In the bridge's phase code no state
+holds the bits of the pending state but that state itself, so a phase
+torn by a reset edge never names an access that the bus had not left
+waiting. The bus latency is that of release 1.2.
+
+Synthesis flattens the carry-save helpers (``bbf_csa_tree``,
+``bbf_booth_rows``), the slot update and the history wrapper into the
+modules that use them before optimization, so that the rows' constant
+and sign-copy bits and the oldest sample, which is zero below eight
+taps, reach no adder and no register. The product rows keep 300
+flip-flops a lane instead of 348, since their constant and repeated sign
+bits are gone.
+
+The requirements ask for about 32,000 instances, and sign-off passes a
+synthesized netlist of up to 1.5 times that, 48,000 cells. Run r01
+chose 6 taps as the count nearest the plan, and 6 is the smallest tap
+count accepted. The table gives the synthesized netlists at 6 taps.
+
+==========================  ============  ============  ==============
+Netlist                     Logic cells   All cells     Cell area
+==========================  ============  ============  ==============
+Frozen (run r12)            37,697
+Release 1.2 (run r24)       40,610                      690,994 um2
+Present (run r32)           31,776        38,543        565,952 um2
+==========================  ============  ============  ==============
+
+Logic cells leave out buffers and ties, and all cells are the netlist's
+standard cells. The present scan netlist starts placement at
+51.04% of the locked core.
 
 10. Implementation checks
 =========================

@@ -40,7 +40,7 @@ reason = "the four-phase request and acknowledge and the core's ready status, ea
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the core reset, asynchronous at the port, released through a synchronizer in each domain"
+reason = "the core reset, asynchronous at the port, released through a synchronizer in the core domain; the AHB domain sees it only through the synchronized ready and acknowledge"
 
 [[crossing]]
 scheme = "qualified"

@@ -61,10 +61,11 @@ module read_tb;
     localparam int RESPONSE_NONE    = 5;
 
     // Where a transfer stood when a reset fell
-    localparam int STATE_ADDRESS = 0;
-    localparam int STATE_WAITING = 1;
-    localparam int STATE_FINAL   = 2;
-    localparam int STATE_DONE    = 3;
+    localparam int STATE_ADDRESS      = 0;
+    localparam int STATE_WAITING      = 1;
+    localparam int STATE_ACKNOWLEDGED = 2;
+    localparam int STATE_FINAL        = 3;
+    localparam int STATE_DONE         = 4;
 
     localparam int RESET_CORE = 0;
     localparam int RESET_BUS  = 1;
@@ -230,10 +231,11 @@ module read_tb;
 
     function automatic string state_name(input int state);
         case (state)
-            STATE_ADDRESS: return "address";
-            STATE_WAITING: return "waiting";
-            STATE_FINAL:   return "final";
-            default:       return "done";
+            STATE_ADDRESS:      return "address";
+            STATE_WAITING:      return "waiting";
+            STATE_ACKNOWLEDGED: return "acknowledged";
+            STATE_FINAL:        return "final";
+            default:            return "done";
         endcase
     endfunction
 
@@ -607,12 +609,25 @@ module read_tb;
         return candidates[0];
     endfunction
 
+    // Core acknowledge
+    real acknowledge_rise_ns = -1.0;
+
+    always @(posedge dut.u_regbank.acknowledge) acknowledge_rise_ns = $realtime;
+
+    // A waiting transfer that the core acknowledged before a core reset
+    // may end OKAY or ERROR, since the acknowledge reaches the bus through
+    // its synchronizer after the reset. Only a rise since the address
+    // phase counts, so an earlier access's acknowledge does not.
     function automatic int target_state();
         if (plan[reset_target].done)
             return STATE_DONE;
         if (!plan[reset_target].accepted)
             return STATE_ADDRESS;
-        return bus_waiting ? STATE_WAITING : STATE_FINAL;
+        if (!bus_waiting)
+            return STATE_FINAL;
+        if (reset_kind == RESET_CORE && acknowledge_rise_ns > plan[reset_target].accept_ns)
+            return STATE_ACKNOWLEDGED;
+        return STATE_WAITING;
     endfunction
 
     initial begin : reset_driver
@@ -1041,7 +1056,7 @@ module read_tb;
             else if (entry.response == RESPONSE_OKAY && entry.read_data !== wanted)
                 fail($sformatf("offset %0d: read %03h returned %08h, expected %08h",
                                offset, address, entry.read_data, wanted));
-            $display("NOTE core reset offset %2d: %-7s at the reset, %-5s after %2d hclk cycles",
+            $display("NOTE core reset offset %2d: %-12s at the reset, %-5s after %2d hclk cycles",
                      offset, state_name(reset_state), response_name(entry.response),
                      entry.data_cycles);
 

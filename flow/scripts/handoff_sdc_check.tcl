@@ -9,11 +9,21 @@ read_db $::env(FINAL_DB)
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 read_spef -corner slow $::env(SPEF_PREFIX)_slow.spef
 read_spef -corner fast $::env(SPEF_PREFIX)_fast.spef
-set ::clock_tree_built 1
+# The hand-off copy is read as the chip reads it, with no flag of the flow
+if {$role eq "reference"} {
+    set ::clock_tree_built 1
+} else {
+    unset -nocomplain ::clock_tree_built
+}
 read_sdc $::env(SDC_READ)
 
 if {$role eq "handoff" && [info commands mean_clock_arrival] ne ""} {
     error "handoff_sdc_check: the sign-off helper was loaded with the hand-off SDC"
+}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+        error "handoff_sdc_check: clock [get_name $clock] is ideal with $::env(SDC_READ)"
+    }
 }
 
 # ====================================================================
