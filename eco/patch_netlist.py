@@ -129,7 +129,8 @@ def cut_value(key):
 # Netlist simulation
 # ====================================================================
 
-def simulate(instances, macro_outputs, port_nets, constant_nets):
+def simulate(instances, macro_outputs, port_nets, constant_nets, renamed=None):
+    renamed = renamed or {}
     values = dict(constant_nets)
     for port, net in port_nets.items():
         values[net] = cut_value(f"port {register_key(port)}")
@@ -141,7 +142,8 @@ def simulate(instances, macro_outputs, port_nets, constant_nets):
             for output in (cell["outputs"] if cell else {}):
                 net = pins.get(output)
                 if net is not None:
-                    values[net] = cut_value(f"{register_key(inst_name)} {output}")
+                    key = renamed.get(inst_name, register_key(inst_name))
+                    values[net] = cut_value(f"{key} {output}")
             if cell is None:
                 for pin_name, net in pins.items():
                     if (inst_name, pin_name) in macro_outputs:
@@ -284,15 +286,50 @@ synth_values = simulate(synth_instances, synth_macro_outputs, synth_ports, const
 print(f"patch_netlist: resynthesized netlist simulated, {len(synth_values)} nets")
 
 # ====================================================================
+# Unnamed registers
+# ====================================================================
+
+# Synthesis numbers the registers that it makes out of a state machine,
+# so their names differ between the two netlists. Each is paired with the
+# base register whose input has the same function, and renamed to it.
+def unnamed_registers(instances, values):
+    found = {}
+    for inst_name, (master, pins) in instances.items():
+        cell = cells.get(master)
+        if cell is not None and cell["sequential"] and "D" in pins \
+                and re.fullmatch(r"_\d+_", register_key(inst_name)):
+            found[inst_name] = values.get(pins["D"])
+    return found
+
+
+base_unnamed = unnamed_registers(base_instances, base_values)
+synth_unnamed = unnamed_registers(synth_instances, synth_values)
+renamed = {}
+if synth_unnamed:
+    by_word = {}
+    for inst_name, word in base_unnamed.items():
+        by_word.setdefault(word, []).append(inst_name)
+    for inst_name, word in sorted(synth_unnamed.items()):
+        partners = by_word.get(word, [])
+        if word is None or len(partners) != 1:
+            fail(f"unnamed register {inst_name} has {len(partners)} partners in the base")
+        renamed[inst_name] = register_key(partners[0])
+    if len(set(renamed.values())) != len(renamed):
+        fail("two unnamed registers share a partner in the base")
+    synth_values = simulate(synth_instances, synth_macro_outputs, synth_ports, constant_nets, renamed)
+    print(f"patch_netlist: {len(renamed)} unnamed registers paired with the base, netlist simulated again")
+
+# ====================================================================
 # Changed registers
 # ====================================================================
 
-def registers(instances):
+def registers(instances, renamed=None):
+    renamed = renamed or {}
     found = {}
     for inst_name, (master, pins) in instances.items():
         cell = cells.get(master)
         if cell is not None and cell["sequential"] and "D" in pins:
-            key = register_key(inst_name)
+            key = renamed.get(inst_name, register_key(inst_name))
             if key in found:
                 fail(f"two registers share the name {key}")
             found[key] = (inst_name, pins["D"])
@@ -300,7 +337,7 @@ def registers(instances):
 
 
 base_registers = registers(base_instances)
-synth_registers = registers(synth_instances)
+synth_registers = registers(synth_instances, renamed)
 missing = sorted(set(synth_registers) - set(base_registers))
 if missing:
     fail(f"{len(missing)} registers of the new netlist are not in the base, first {missing[0]}")
