@@ -278,8 +278,8 @@ that covers it.
    * - C7
      - Cell area of the product rows
      - high
-     - The rows were reduced through ``bbf_csa_tree``, whose instance is synthesized apart, so their constant and sign-copy bits reached full adders and 934 tie cells a lane. The cell area grew by 12% and the starting utilization of the locked core reached 54.4%. The reduction written inside ``bbf_booth_rows`` gave 631,591 um2 against 690,994, but its placement missed setup at the bucket compare and the gain lookup, so release 1.2 keeps the instance. Closed in release 1.3: synthesis flattens the helpers before optimization, 564,297 um2 and 31,750 logic cells (section 5, R1)
-     - Runs r24, r25, r27 and r30
+     - The rows were reduced through ``bbf_csa_tree``, whose instance is synthesized apart, so their constant and sign-copy bits reached full adders and 934 tie cells a lane. The cell area grew by 12% and the starting utilization of the locked core reached 54.4%. The reduction written inside ``bbf_booth_rows`` gave 631,591 um2 against 690,994, but its placement missed setup at the bucket compare and the gain lookup, so release 1.2 keeps the instance. Closed: synthesis flattens the helpers before optimization (commit f4e1be4), 565,952 um2 and 31,776 logic cells, and both revisions laid out with it passed sign-off in run r32 (section 5, R1)
+     - Runs r24, r25, r27, r30 and r32
    * - C8
      - The tree stage at the commit of the product change alone
      - low
@@ -377,7 +377,7 @@ that covers it.
    * - R9
      - The comment in the synthesis script that every module stays apart until mapping
      - low
-     - No longer true for the flattened helpers. Open until the next synthesis change, since a changed script starts every stage again
+     - No longer true for the flattened helpers. Fixed at commit f4e1be4, which rewrote the comment with the synthesis change
      - None
    * - R10
      - The ``record`` check of sign-off against release 1.2's figures

@@ -21,8 +21,8 @@ register map and the timing budgets are the same in both.
 
 The ECO revision was made on the routed database of the base revision
 by a script (design specification, section 8). It adds 42 gates, 6
-buffers and 42 antenna diodes in the three ECO regions and along the
-rerouted nets, and it moves no other cell (run r24).
+buffers and 14 antenna diodes in the three ECO regions and along the
+rerouted nets, and it moves no other cell (run r32).
 
 2. Hand-off views
 =================
@@ -117,52 +117,53 @@ the slow-corner SPEF of the hand-off views.
 =========================================  ============  ============
 Figure, ns                                 ``bbf``       ``bbf_eco``
 =========================================  ============  ============
-``clk`` insertion delay, slow              2.381         2.381
-``clk`` mean arrival, slow                 1.828         1.828
-``clk`` mean arrival, fast                 0.789         0.789
-``clk`` late arrival, slow (max budgets)   1.944         1.944
-``clk`` early arrival, fast (min budgets)  0.734         0.734
-``hclk`` mean arrival, slow                0.633         0.633
-``hclk`` mean arrival, fast                0.255         0.255
-``hclk`` late arrival, slow                0.672         0.672
-``hclk`` early arrival, fast               0.238         0.238
-Port register skew, ``clk``, slow          0.179         0.179
+``clk`` insertion delay, slow              2.264         2.264
+``clk`` mean arrival, slow                 1.819         1.820
+``clk`` mean arrival, fast                 0.793         0.793
+``clk`` late arrival, slow (max budgets)   1.933         1.936
+``clk`` early arrival, fast (min budgets)  0.739         0.739
+``hclk`` mean arrival, slow                0.603         0.603
+``hclk`` mean arrival, fast                0.246         0.246
+``hclk`` late arrival, slow                0.641         0.641
+``hclk`` early arrival, fast               0.229         0.229
+Port register skew, ``clk``, slow          0.118         0.117
 =========================================  ============  ============
 
-The figures come from run r24. The ECO revision keeps the base clock
-tree, and its arrivals equal the base's to the picosecond.
+The figures come from run r32. The ECO revision keeps the base clock
+tree. Its arrivals differ from the base's by at most 3 ps, where its
+patch loads the tree's leaves.
 
 The hand-off SDC propagates both clocks on its own, with no flag of the
 flow. It was read in an STA session that never loaded the sign-off
 tool's Tcl helper and set no variable of the flow, and its port slacks were compared with those
 of the project's SDC on the same database and SPEF: setup at the slow
 corner and hold at the fast corner. For both revisions and both modes
-the largest difference was 0.5 ps in run r24 (309 slacks in functional
-mode, 260 in shift mode), which is the rounding of the written numbers. On the base
-revision the comparison was also made on sign-off's own extraction, with
-the same result. With the mean arrival
+the largest difference was 0.4 ps in run r32 (309 slacks in functional
+mode, 260 in shift mode), which is the rounding of the written numbers.
+In run r24 the base revision's comparison was also made on sign-off's
+own extraction, with the same result. With the mean arrival
 in place of the reference register's late and early arrival, the same
 comparison differed by 116 ps (core ports, setup) and 54 ps (core ports,
 hold), which is why the copy takes the latter.
 
 The block's internal paths keep a setup margin at the slow corner in
 both revisions, on both revisions of the standard-cell Liberty (run
-r24). The table gives the worst slacks with sign-off's extraction, the
+r32). The table gives the worst slacks with sign-off's extraction, the
 SDC's 5% derates and its uncertainties.
 
 =================================  ============  ============
 Worst slack, ns                    Cells 0.1.3   Cells 0.1.4
 =================================  ============  ============
-Setup, functional, slow            +0.315        +0.158
-Setup, shift, slow                 +3.138        +3.116
-Hold, fast, both modes             +0.050        +0.035
-Hold, slow, both modes             +0.174        +0.157
+Setup, functional, slow            +1.142        +1.004
+Setup, shift, slow                 +5.401        +4.281
+Hold, fast, both modes             +0.059        +0.046
+Hold, slow, both modes             +0.143        +0.125
 =================================  ============  ============
 
 The figures are the lower of the two revisions of the block. The worst
-setup path is the sequencer's bucket compare, which is internal to the
-block. A chip that times the block flat with either cell revision
-should see no internal violation with up to 0.158 ns of extra
+setup path runs from the register bank's access address to the enable
+of a gain-table clock gate, which is internal to the block. A chip that times the block flat with either cell revision
+should see no internal violation with up to 1.004 ns of extra
 uncertainty or extraction difference.
 
 5. Resets
@@ -228,9 +229,9 @@ VSS straps                   75 um above the core's lower edge, then every 100 u
 Feed points                  64 TopMetal1 straps x 16 crossings on each net
 ===========================  ==============================================
 
-With these feed points the sign-off runs read a static drop of 0.66%
-(7.87 mV) on each revision, at 99.42 mW on the bench's workload (run
-r24), within the block's planned 1.5%.
+With these feed points the sign-off runs read a static drop of 0.11%
+(1.29 mV, on VSS) on the base revision, at 95.88 mW on the bench's
+workload (run r32), within the block's planned 1.5%. The ECO revision reads the same.
 
 7. Scan
 =======
@@ -239,15 +240,15 @@ The block has ten chains. Chains 0 to 8 hold the core domain's
 flip-flops and chain 9 the AHB domain's, so no chain mixes the clocks.
 ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it. The ECO
 revision adds no flip-flop, so its chains are those of the base. The
-lengths are those of the release 1.3 netlist (run r30), which has 4,377
-core flip-flops against 4,599 in release 1.2.
+lengths are those of run r32, whose netlist has 4,377 core flip-flops
+against 4,599 in release 1.2.
 
 =========  ======  ==============  ===============================
 Chain      Clock   Flip-flops      Ports
 =========  ======  ==============  ===============================
 0 to 2     clk     487 each        ``scan_in[0:2]``, ``scan_out[0:2]``
 3 to 8     clk     486 each        ``scan_in[3:8]``, ``scan_out[3:8]``
-9          hclk    82              ``scan_in[9]``, ``scan_out[9]``
+9          hclk    101             ``scan_in[9]``, ``scan_out[9]``
 =========  ======  ==============  ===============================
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at

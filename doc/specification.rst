@@ -408,7 +408,8 @@ clear, apart from the core domain, where the core reset clears every
 register whose value outlives it. In the bridge's phase code no state
 holds the bits of the pending state but that state itself, so a phase
 torn by a reset edge never names an access that the bus had not left
-waiting. The bus latency is that of release 1.2.
+waiting. Synthesis recodes the phase one-hot, for which the same holds.
+The bus latency is that of release 1.2.
 
 Synthesis flattens the carry-save helpers (``bbf_csa_tree``,
 ``bbf_booth_rows``), the slot update and the history wrapper into the

@@ -15,12 +15,21 @@ read_spef -corner fast $::env(SLOT_SPEF_FAST)
 # Paths
 # ====================================================================
 
+# Synthesis flattens the slot update into its lane, so its word register
+# takes the lane's name, state_write_word
 proc slot_paths {lane} {
     set sram u_lane$lane.u_history.u_sram2.u_macro
-    set update u_lane$lane.u_slot_update
+    set update [get_pins -quiet u_lane$lane.u_slot_update.write_word*/D]
+    if {[llength $update] == 0} {
+        set update [get_pins u_lane$lane.state_write_word*/D]
+    }
+    # Below eight taps the oldest sample is zero, and its 10 bits are tied
+    if {[llength $update] == 0} {
+        error "slot_timing: lane $lane has no slot word register"
+    }
     return [list \
         read          [list -through [get_pins $sram/A_DOUT*]] \
-        update        [list -to [get_pins $update.write_word*/D]] \
+        update        [list -to $update] \
         write_data    [list -to [get_pins $sram/B_DIN*]] \
         write_address [list -to [get_pins $sram/B_ADDR*]]]
 }

@@ -93,6 +93,12 @@ r30   a7ac550    cts        +0.232     0         +0.025       n/a       n/a   2,
 r30   a7ac550    groute     +0.261     0         +0.035       0         n/a   2,112,117     r30_release13_base.rst
 r30   a7ac550    final      +0.480     0         +0.045       0         0     2,112,701     r30_release13_base.rst
 r30   a7ac550    sign-off   +0.606     0         +0.060       0         0     2,112,701     r30_release13_base.rst
+r32   336144b    placement  +0.887     0         -0.502       n/a       n/a   2,061,069     r32_mends_layout.rst
+r32   336144b    cts        +1.010     0         +0.029       n/a       n/a   2,101,617     r32_mends_layout.rst
+r32   336144b    groute     +0.679     0         +0.040       0         n/a   2,114,577     r32_mends_layout.rst
+r32   336144b    final      +1.004     0         +0.046       0         0     2,115,136     r32_mends_layout.rst
+r32   4cb5b82    sign-off   +1.142     0         +0.059       0         0     2,115,136     r32_mends_layout.rst
+r32   4cb5b82    sign-off   +1.142     0         +0.065       0         0     2,115,925     r32_mends_layout.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).
@@ -112,7 +118,10 @@ revision. The r26 rows are release 1.2, from a clean checkout, base then
 ECO revision, signed off with the release bars, with the layouts of
 r24. Runs r27 to r29 are trials of release 1.3 that stopped before
 routing. The r30 final row is the flow's extracted timing on revision
-0.1.4, and its sign-off row failed the electrical check (record r30).
+0.1.4, and its sign-off row failed the electrical check (record r30). Run r31
+was stopped in detailed routing and left no record. The r32 rows are the
+base revision laid out again with the mends, its stages on revision
+0.1.4 and its sign-off rows the base and then the ECO revision.
 r02 ran at 8 taps, every later run at 6. Runs r02 to r04 were made before
 the flow was committed, at the RTL of the commit named, and their full
 reports were not kept. Their figures are the report lines quoted in

@@ -9,7 +9,7 @@ sequencer holds the bunch counter, the event arming and an AHB-Lite
 register bank. The block is hardened flat in IHP SG13G2 with nine two-port
 512 x 32 SRAMs.
 
-![Routed layout of the base revision (run r24, equal to release run r26): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r24_routed.png)
+![Routed layout of the base revision (run r32): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r32_routed.png)
 
 The block comes in two revisions with the same outline, pins, clock tree
 and power grid. The base revision `bbf` behaves as the present FPGA
@@ -22,29 +22,29 @@ the routed base database (specification, section 8).
 The table compares the specification's targets with the measured
 figures of both revisions. Timing is sign-off's, with 5% derates and
 extracted parasitics, unless the row says otherwise. The figures come
-from run r26, the release run of release 1.2 at commit dcc8543, whose
-figures equal those of its development run r24 (section Release 1.2).
+from run r32 at commit 4cb5b82, a development run signed off with
+`--record` (section Status). Release 1.2's figures are in record r26.
 
-| Target | Specification | `bbf` (r26) | `bbf_eco` (r26) |
+| Target | Specification | `bbf` (r32) | `bbf_eco` (r32) |
 |---|---|---|---|
-| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.315 ns (func, slow) | +0.315 ns |
-| Release margin | +0.05 ns on both cell Liberty revisions | +0.315 ns on 0.1.3 (sign-off), +0.158 ns on 0.1.4 (own check) | +0.315 ns, +0.158 ns |
-| AHB clock | 20 ns, 0.6 ns uncertainty | met, +9.04 ns in the flow's extracted report | met |
-| Hold, 50 ps uncertainty | 0 ns | +0.050 ns (fast, both modes); +0.035 ns on 0.1.4 | +0.050 ns; +0.035 ns |
-| Scan shift | 25 MHz | setup +3.153 ns, hold +0.050 ns | setup +3.138 ns |
+| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +1.142 ns (func, slow) | +1.142 ns |
+| Release margin | +0.05 ns on both cell Liberty revisions | +1.142 ns on 0.1.3 (sign-off), +1.004 ns on 0.1.4 (own check) | +1.142 ns, +1.004 ns |
+| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.89 ns in the flow's extracted report | met |
+| Hold, 50 ps uncertainty | 0 ns | +0.059 ns (fast, func); +0.046 ns on 0.1.4 | +0.065 ns; +0.052 ns |
+| Scan shift | 25 MHz | setup +5.401 ns, hold +0.068 ns | setup +5.401 ns, hold +0.068 ns |
 | Sample-to-kick latency | at most 9 cycles | 9 cycles (bench) | 9 cycles |
 | Throughput | 3 bunches per cycle | 3.0 (bench) | 3.0 |
-| Core-clock insertion delay | at most 2.7 ns | 2.381 ns (own check, extracted) | 2.381 ns |
-| Outline | 3:2 at 52% starting utilization, fixed at freeze | 2,437.92 x 1,625.40 um die, 52.10% at freeze, 54.38% with the release 1.2 netlist | the same |
+| Core-clock insertion delay | at most 2.7 ns | 2.264 ns (own check, extracted) | 2.264 ns |
+| Outline | 3:2 at 52% starting utilization, fixed at freeze | 2,437.92 x 1,625.40 um die, 52.10% at freeze, 51.04% with the present netlist | the same |
 | Die area (`die_area_um2`) | at most 3,962,596 um2 (locked at freeze) | 3,962,595 um2 | 3,962,595 um2 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | the same |
-| Static IR drop | 2.5% per rail (1.5% planned) | 0.66% | 0.66% |
-| Power | | 99.42 mW on the bench workload | 99.42 mW |
+| Static IR drop | 2.5% per rail (1.5% planned) | 0.11% (1.29 mV, VSS) | 0.11% |
+| Power | | 95.88 mW on the bench workload | 95.88 mW |
 | DRC, LVS | clean | 0 DRC violations, LVS match | the same |
 | SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | within at all 18 pins |
-| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (90 with diodes), 0 moved |
-| Synthesized cells | about 32,000 planned, corrected to about 37,700 at `TAPS` = 6, the smallest tap count accepted (specification, section 9; runs r01 and r12) | 40,610 (buffers and ties aside) | 40,573 |
-| Placed cells | | 59,080, utilization 58.5% | 59,170 |
+| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (62 with diodes), 0 moved |
+| Synthesized cells | about 32,000, at most 48,000 in sign-off (1.5 times the planned size) | 38,543 (31,776 buffers and ties aside) | 38,545 (31,781) |
+| Placed cells | | 46,673 standard cells, 759,280 um2 | 46,735 standard cells, 760,070 um2 |
 | Mutants caught | | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 |
 
 Sign-off times the standard cells with the flow platform's copy of the
@@ -57,9 +57,8 @@ standard cells of the frozen netlist (663,160 um2) and the nine SRAMs
 (1,355,851 um2) over 0.52 give 3,882,713 um2 of core. The nearest whole
 rows and sites give a 2,417.76 x 1,602.72 um core (52.10%), and the
 insets of 10.08 um and 11.34 um give the 2,437.92 x 1,625.40 um die,
-3,962,595 um2 (specification, section 5.1). The release 1.2 netlist has
-751,278 um2 of scan-inserted cells and starts placement at 54.38% of
-that core (specification, section 9).
+3,962,595 um2 (specification, section 5.1). The present netlist starts
+placement at 51.04% of that core (run r32, specification, section 9).
 
 ## Release 1.2
 
@@ -205,43 +204,60 @@ Open at release 1.0 (r19):
 
 ## Status
 
-### Release 1.3, in development
+### Present design, run r32
 
-Release 1.3 recovers the cell area of design review finding C7 and keeps
-the release 1.2 margin. It is not released: the last commit's base
-revision is being built in run r31, and neither revision has passed
-sign-off at that commit. Figures in this subsection name their runs.
+The present design adds to release 1.2 the area recovery of design
+review finding C7 and three mends after freeze (specification, section
+9). It is not a release. Run r32 laid both revisions out again at commit
+336144b and signed them off from commit 4cb5b82, whose RTL and flow
+stages are the same, with `--record`. Figures in this subsection are run
+r32's.
 
 - Synthesis flattens the carry-save helpers, the slot update and the
   history wrapper into their users before optimization. The netlist has
-  564,352 um2 of standard cells and 31,753 logic cells, buffers and ties
-  aside (commit f4e1be4), against 690,994 um2 and 40,610 in release 1.2
-  and the targets of 636,000 um2 and 37,697. `make synth-units` gives
-  the area, flip-flops and constant pins by unit beside releases 1.2's
-  and run r25's (record r27).
-- Two RTL changes after freeze, for the paths that run r25 missed: the
-  sequencer compares an arming event by its bucket number against the
-  counter, and the register bank registers each lane's E3 gain beside
-  the table (specification, section 9). The floorplan places the event
-  registers with the counter and bands each cell with the register it
-  feeds (runs r27 to r29). `make check-equiv` proves the sequencer and
-  the whole block equivalent to release 1.2's RTL, `make check-compare`
-  runs both side by side on every port through five scenarios, and
-  `make check-fir-netlist` compares the synthesized FIR with its RTL at
-  6, 7 and 8 taps. Each fails on the mutated inputs of its record.
-- A review pass read the changes (design review, section 5). Its one
-  high finding, the length of the first compare, is answered by runs r28
-  to r30.
-- Run r30 (commit a7ac550) routed the base with +0.606 ns of setup in
-  sign-off and +0.480 ns on revision 0.1.4 (`make check-margin`), hold
-  +0.045 ns at worst, 756,850 um2 of placed cells against the new goal
-  of 879,549, and 95.96 mW on the bench workload. Its sign-off failed the
-  electrical check at 26 SRAM data pins, which commit f4e1be4 answers in
-  synthesis (record r30).
+  565,952 um2 of standard cells, 38,543 cells in all and 31,776 logic
+  cells, buffers and ties aside, against 690,994 um2 and 40,610 logic
+  cells in release 1.2. The sequencer compares an arming event by its
+  bucket number, and the register bank registers each lane's E3 gain
+  beside the table (runs r27 to r30). `make check-equiv` proves the
+  block equivalent to release 1.2's RTL with the mends applied, and
+  `make check-compare` runs both side by side through five scenarios.
+- An event one core cycle after a detecting bunch no longer sets
+  `STICKY.EVENT_OVERRUN` (`make check-overrun`).
+- A reset edge close to an `hclk` edge can no longer load the bridge's
+  request, holding registers, phase or read data in part, and a short
+  core reset can no longer repeat an access. `hresetn` enters the phase
+  and the request on an `hclk` edge, the AHB domain takes no reset from
+  `rst_n`, and the core's request synchronizer resets high (`make
+  check-reset-cross`, `make check-short-reset`). The bus latency is
+  release 1.2's.
+- The hand-off SDC sets propagated clocks with no condition, and its
+  check reads it with no flag of the flow.
+- Both revisions pass sign-off with the kit's extra DRC rules in full,
+  and every own check: setup +1.142 ns in sign-off and +1.004 ns on
+  revision 0.1.4, hold +0.059 ns, insertion delay 2.264 ns, IR drop
+  0.11%, 95.88 mW, floorplan 23 of 23, scan 10 of 10 chains, reset 6 of
+  6 outputs, and the views' check with 2,868 comparisons a revision and
+  no failure:
 
-Open for release 1.3: the base and ECO revisions signed off with
-`--record` at the last commit, the hand-off views and their check, the
-ECO record on the new base, and the release run.
+  ```
+  SIGNOFF PASS bbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS bbf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  ```
+
+- The ECO revision was made again on the new base by its scripts: 42
+  gates and 6 buffers (48 in sign-off's count, 62 with diodes), none
+  moved, and the slot-state update paths keep at least 4.125 ns of setup
+  (record r32, section 4).
+
+Open on the present design: no release run was made, so it has no
+release bars, byte comparison or tag. With a bus master that clears
+`hwdata` at once at its reset, 12 of 708 trials of `make
+check-reset-cross-async` hand a write with torn data to the core, a
+master the interface specification, section 1.2, rules out
+(`signoff/pending`). The reset benches ran on RTL and on the bridge's
+own netlist, not on the final netlist. The items of release 1.2 below
+stay open apart from the cell area.
 
 ### Release 1.2
 
@@ -317,10 +333,8 @@ Closed:
 Open:
 
 - The product rows' reduction through `bbf_csa_tree` costs about 59,000
-  um2 of cells (design review, finding C7). Reduced inside the module
-  (run r25), the netlist missed the margin at the sequencer's bucket
-  compare and lane 2's gain lookup, so release 1.2 keeps the larger one.
-  Release 1.3 closes it in synthesis once signed off.
+  um2 of cells (design review, finding C7). The present design recovers
+  it in synthesis (run r32).
 - The `gains` run locks the bus clock to the core clock, so in that run
   `hclk` has the core clock's period rather than 20 ns.
 - `signoff run --early` on the ECO's synthesized netlist lists one open
@@ -364,7 +378,8 @@ signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants
 `.ci/run` installs what it needs and runs this command, the own tests
 (`make check-cases`, `make check-taps`, `make check-read`, `make
 check-booth`, `make check-compare`, `make check-equiv`, `make
-check-fir-netlist`), the flow through global
+check-fir-netlist`, `make check-overrun`, `make check-reset-cross`,
+`make check-short-reset`, `make check-mends-base`), the flow through global
 placement (`make ci-flow`), the floorplan check (`make
 check-floorplan`), the check of the IR-drop feed points (`make
 check-power-sources`) and `signoff run --early` on the placed database.
