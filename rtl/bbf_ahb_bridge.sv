@@ -91,12 +91,14 @@ module bbf_ahb_bridge (
     logic        format_error;
     logic        handshake_idle;
     logic        start_request;
+    logic        data_wait;
     logic        read_done;
 
     assign accept         = hsel & hready & htrans[1] & ((phase_q == PHASE_IDLE) | (phase_q == PHASE_ERROR_LAST));
     assign format_error   = (hsize != 3'b010) | (haddr[1:0] != 2'b00);
     assign handshake_idle = ~request_q & ~acknowledge_sync;
-    assign start_request  = (phase_q == PHASE_PENDING) & ready_sync & handshake_idle;
+    assign data_wait      = data_first_q & pending_write_q;
+    assign start_request  = (phase_q == PHASE_PENDING) & ready_sync & handshake_idle & ~data_wait;
     assign read_done      = (phase_q == PHASE_CROSSING) & ready_sync & acknowledge_sync & ~access_error & ~hold_write;
 
     // A core reset reaches the phase through the ready synchronizer, which
@@ -117,7 +119,7 @@ module bbf_ahb_bridge (
             PHASE_PENDING: begin
                 if (!ready_sync) begin
                     phase_next = PHASE_ERROR_FIRST;
-                end else if (handshake_idle) begin
+                end else if (handshake_idle && !data_wait) begin
                     phase_next = PHASE_CROSSING;
                 end
             end
@@ -166,9 +168,10 @@ module bbf_ahb_bridge (
         end
     end
 
-    // The write data is taken at the first edge of the data phase, so an
-    // access handed to the core later carries the data of its own data
-    // phase.
+    // The write data is taken at the first edge of the data phase, and a
+    // write is handed to the core no earlier than the next edge
+    // (data_wait). An AHB reset that can tear the data at the first edge
+    // is then low at the edge that would raise the request.
     always_ff @(posedge hclk) begin
         data_first_q <= accept;
         if (data_first_q) begin
@@ -213,7 +216,7 @@ module bbf_ahb_bridge (
         if (start_request) begin
             hold_address    <= pending_address_q;
             hold_write      <= pending_write_q;
-            hold_write_data <= data_first_q ? hwdata : pending_write_data_q;
+            hold_write_data <= pending_write_data_q;
         end
     end
 

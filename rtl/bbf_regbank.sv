@@ -81,7 +81,11 @@ module bbf_regbank #(
         end
     end
 
-    assign request_rise = request_sync & ~request_delayed_q;
+    // A request is taken only while ready is 1. For two hclk edges after a
+    // core reset the bridge still reads the old ready and may raise a
+    // request; the core lets it pass, the edge detector follows it, and
+    // the bridge ends the transfer with ERROR once it reads ready low.
+    assign request_rise = request_sync & ~request_delayed_q & ready;
 
     // ================================================================
     // Access copy

@@ -370,7 +370,7 @@ def inject(run):
 # n + LOCKED_CROSSING on. The interface specification (section 5.4) leaves
 # the crossing time free, so this figure was read from a simulation of the
 # RTL, and a change to the handshake stages will move it.
-LOCKED_CROSSING = 4
+LOCKED_CROSSING = 5
 
 
 def gains(run):

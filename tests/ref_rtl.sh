@@ -3,10 +3,11 @@
 # ref_rtl.sh : release 1.2 reference copies of the changed RTL
 # ====================================================================
 
-# The reference is release 1.2, commit dcc8543, with the mends of
-# commits 2c5496f and 336144b applied from tests/ref/mends.patch: the
-# EVENT_OVERRUN after a disarming detection, the AHB bridge's reset
-# crossings, and the core's request synchronizer reset high.
+# The reference is release 1.2, commit dcc8543, with the mends made
+# since applied from tests/ref/mends.patch: the EVENT_OVERRUN after a
+# disarming detection, the AHB bridge's reset crossings, the core's
+# request synchronizer reset high, the core taking a request only while
+# ready, and a write handed to the core an edge after its data is taken.
 # A proof or compare against it then covers only the area changes.
 #
 # Writes tests/ref/*_r12.sv, with the changed modules and the modules
