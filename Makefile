@@ -173,6 +173,7 @@ check-fir-netlist:
 # ====================================================================
 
 .PHONY: check-overrun check-reset-cross check-reset-cross-async check-mends-base check-short-reset check-short-reset-base
+.PHONY: check-address-reset
 
 # Overrun after a detection or an expiry, at 6 and 8 taps
 check-overrun:
@@ -183,16 +184,17 @@ check-overrun:
 check-reset-cross:
 	MASTERS=0:held BUILD_DIR=build/mends bash tests/run_reset_cross.sh
 
-# The same with a master that clears its outputs at once, which hwdata's
-# port timing does not allow
+# The same with a master that clears its outputs at once
 check-reset-cross-async:
 	MASTERS=1:async BUILD_DIR=build/mends/async bash tests/run_reset_cross.sh
 
-# Both checks fail on the pre-mend RTL, and on the defects alone
+# The mends' checks fail on the RTL before each mend, and on the defects alone
 check-mends-base:
 	PRE_MEND=1 BUILD_DIR=build/mends bash tests/run_overrun.sh
 	PRE_MEND=1 BUILD_DIR=build/mends bash tests/run_reset_cross.sh
-	@echo "check-mends-base: both checks fail on the pre-mend RTL"
+	PRE_MEND=run32 MASTERS=1:async BUILD_DIR=build/mends bash tests/run_reset_cross.sh
+	PRE_MEND=1 BUILD_DIR=build/mends bash tests/run_address_reset.sh
+	@echo "check-mends-base: each check fails on the RTL before its mend"
 
 # Short core resets across a register write, on bbf
 check-short-reset:
@@ -201,6 +203,10 @@ check-short-reset:
 # The same bench finds the write performed twice before the short reset mend
 check-short-reset-base:
 	BASE=2c5496f BUILD_DIR=build/mends bash tests/run_short_reset.sh
+
+# Core resets across the address phase of a write, on bbf
+check-address-reset:
+	BUILD_DIR=build/mends bash tests/run_address_reset.sh
 
 # ====================================================================
 # Area by unit

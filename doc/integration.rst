@@ -182,7 +182,8 @@ section 2):
   core's ready fall through its synchronizer and drops its request, so a
   transfer that the core has not yet acknowledged ends with ERROR, and
   every access ends with ERROR until ``STATUS.READY`` is 1 after the
-  first history clear.
+  first history clear. The core performs no access while
+  ``STATUS.READY`` is 0.
 - An AHB reset alone abandons the transfer on the bus and leaves the core
   filtering with its present configuration. An access already handed to
   the core completes there, and no new access reaches the core until
@@ -194,11 +195,9 @@ that it clears at once feed no other flip-flop, and the AHB domain takes
 no reset from ``rst_n``. A reset edge close to an ``hclk`` edge therefore
 cannot load the bridge's request, holding registers, phase or read data
 in part. An access that is not handed to the core before ``hresetn``
-falls is dropped. The AHB inputs must still meet their budgets at that
-edge, so the bus master must not clear ``hwdata`` at once at its reset
-(interface specification, section 1.2). A master that does can tear the
-data of a write handed to the core at the first edge of its data phase
-(section 9).
+falls is dropped. A write is handed over at least one ``hclk`` edge
+after its data is loaded, so the bus master may clear its outputs at
+once at its reset.
 
 At power-up both resets must be asserted together, each for at least two
 cycles of its own clock.
@@ -462,9 +461,10 @@ both revisions once their views are built.
   was not run on the FPGA processor, which keeps the base behaviour.
 - Reset edges inside a setup window were simulated on the bridge's
   netlist, with each flip-flop taking its old or new value, around a
-  model of the core's side of the handshake (``make check-reset-cross``),
-  and short core resets across a register write on the whole block's RTL
-  (``make check-short-reset``). Neither ran on the final netlist. With a
-  master that clears ``hwdata`` at once at its reset, which section 5
-  rules out, 12 of 708 trials hand a write with torn data to the core
-  (``make check-reset-cross-async``).
+  model of the core's side of the handshake, with a master that holds
+  its outputs and with one that clears them at once
+  (``make check-reset-cross`` and ``make check-reset-cross-async``).
+  Short core resets across a register write and core resets across a
+  write's address phase were simulated on the whole block's RTL
+  (``make check-short-reset`` and ``make check-address-reset``). None of
+  them ran on the final netlist.

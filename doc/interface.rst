@@ -78,12 +78,7 @@ Ports                                            Input max  Output max
 ``hrdata``, ``hreadyout``, ``hresp``                        9.0 ns
 ===============================================  =========  ==========
 
-Every minimum delay is 0 ns. The AHB inputs must meet their budgets at
-every ``hclk`` edge, also when ``hresetn`` falls, so a bus master must not
-clear ``hwdata`` at once at its reset. The bridge keeps an access whole
-when a master's address and control change at once, but a write handed
-to the core at the first edge of its data phase takes ``hwdata`` at that
-edge.
+Every minimum delay is 0 ns.
 
 2. Clocks, resets and modes
 ===========================
@@ -111,7 +106,9 @@ two ``clk`` edges. A core reset alone has this effect:
   request. A transfer on the bus that the core has not yet acknowledged
   ends with ERROR;
 * every AHB access ends with ERROR until the core is out of reset and its
-  first history clear has finished (``STATUS.READY`` = 1);
+  first history clear has finished (``STATUS.READY`` = 1). The core
+  performs no access while ``STATUS.READY`` is 0, so a write that ends
+  with ERROR leaves its register at the reset value;
 * after release the sequencer clears the history (section 3.2) and then
   waits for a fiducial.
 
@@ -121,15 +118,18 @@ two ``clk`` edges. A core reset alone has this effect:
 ``hresetn`` is used directly in the AHB domain. It asserts asynchronously
 and is released in step with ``hclk``. An AHB reset alone abandons the
 transfer on the bus and leaves the core filtering with its present
-configuration. An access is handed to the core at the first ``hclk``
-edge of its data phase at which no earlier handshake is in progress. An
-AHB reset asserted before that edge, with the bridge's setup time to
-spare, drops it. A later one lets it be handed over, and it then
-completes in the core. The bridge lets
-no new access reach the core until that handshake has finished (section
-5.4). The bridge accepts an
-address phase in the first ``hclk`` cycle after ``hresetn`` is released,
-and holds its data phase with wait states until the core can take it.
+configuration. The first ``hclk`` edge of a write's data phase loads
+``hwdata`` into the bridge. A read is handed to the core at the first
+edge of its data phase, and a write at the second, or later while an
+earlier handshake is in progress. An AHB reset asserted before that
+edge, with the bridge's setup time to spare, drops the access. A later
+one lets it be handed over, and it then completes in the core with the
+data that the master drove. A master may therefore clear its outputs at
+once when ``hresetn`` falls. The bridge lets no new access reach the
+core until that handshake has finished (section 5.4). The bridge accepts
+an address phase in the first ``hclk`` cycle after ``hresetn`` is
+released, and holds its data phase with wait states until the core can
+take it.
 
 At power-up both resets must be asserted together. Each reset must be
 asserted for at least two cycles of its own clock.
@@ -414,9 +414,9 @@ takes it, so that neither the tap select nor the word crosses the die
 and the lane's multiplexer in one cycle. An active read returns the set
 in force in the core cycle after the core takes the request.
 
-An access with no handshake in progress ends 4 to 5 ``hclk`` cycles
-plus 4 to 5 ``clk`` cycles after its address phase, and a coefficient
-read one ``clk`` cycle later. An access right behind another waits up to
+A read with no handshake in progress ends 4 to 5 ``hclk`` cycles plus 4
+to 5 ``clk`` cycles after its address phase, a coefficient read one
+``clk`` cycle later, and a write one ``hclk`` cycle later. An access right behind another waits up to
 2 ``hclk`` cycles plus 3 ``clk`` cycles more for the handshake to return
 to idle. A staged write during a pending commit also waits for the load.
 
@@ -431,7 +431,12 @@ The handshake follows these rules at a reset:
   that it has acknowledged ends with OKAY and the register's value, or
   with ERROR.
 * the core acts only on a rising request that it has seen low since its
-  own reset.
+  own reset, and only while ``STATUS.READY`` is 1. For two ``hclk``
+  edges after a core reset the bridge still reads the old ready and may
+  raise a request. The core never takes it, and the transfer ends with
+  ERROR.
+* a write's data is loaded one ``hclk`` edge before its request can
+  rise, so an AHB reset that can tear the data is low at that edge.
 
 No register access is lost, repeated, torn or performed without a
 request, whichever reset is asserted at whichever point of the

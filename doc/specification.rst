@@ -402,6 +402,28 @@ edge detector                                                      falls after a
                                                                    would take it for a new one
 =====================================  ==========================  ==========================================
 
+Two more RTL changes mend the register handshake at a reset. Each also
+has a bench that fails on the RTL before it (section 10).
+
+=====================================  ==========================  ==========================================
+Change                                 Files                       Reason
+=====================================  ==========================  ==========================================
+The core takes a request only while    ``bbf_regbank.sv``          For two ``hclk`` edges after a core
+``ready`` is 1, and its edge                                       reset the bridge still read the old
+detector follows a request that it                                 ready, so it could accept a write and
+does not take                                                      raise the request toward the core in its
+                                                                   history clear, which performed the write
+                                                                   while the bus got ERROR (interface
+                                                                   specification, sections 2.2 and 5.1)
+A write is handed to the core at the   ``bbf_ahb_bridge.sv``       A write with no handshake in progress
+edge after the one that loads its                                  was handed over at the edge that loaded
+data, from the holding register                                    ``hwdata``, so an AHB reset just before
+                                                                   it, with a master that clears its
+                                                                   outputs at once, handed the core torn
+                                                                   data (interface specification, section
+                                                                   5.4)
+=====================================  ==========================  ==========================================
+
 After these changes no flip-flop that a reset clears at once feeds,
 within one cycle, a flip-flop of the same clock that the reset does not
 clear, apart from the core domain, where the core reset clears every
@@ -409,7 +431,9 @@ register whose value outlives it. In the bridge's phase code no state
 holds the bits of the pending state but that state itself, so a phase
 torn by a reset edge never names an access that the bus had not left
 waiting. Synthesis recodes the phase one-hot, for which the same holds.
-The bus latency is that of release 1.2.
+A read takes as long as in release 1.2, and a write one ``hclk`` cycle
+more. The ``gains`` run's bus script is generated for that crossing,
+and its expected kicks are those of release 1.2.
 
 Synthesis flattens the carry-save helpers (``bbf_csa_tree``,
 ``bbf_booth_rows``), the slot update and the history wrapper into the

@@ -29,6 +29,7 @@ module reset_cross_tb;
     localparam int  AIMED_ROUNDS    = 2;
     localparam int  AIMED_STARTS    = 6;
     localparam int  AIMED_READS     = 3;
+    localparam int  AIMED_WRITES    = 3;
     localparam int  WAIT_LIMIT      = 200;
     localparam real SETTLE_NS       = 1500.0;
     localparam int  REPORT_LIMIT    = 40;
@@ -47,6 +48,10 @@ module reset_cross_tb;
 
     localparam int RESET_BUS  = 0;
     localparam int RESET_CORE = 1;
+
+    // Edges that an aimed bus reset precedes
+    localparam int TARGET_REQUEST = 0;
+    localparam int TARGET_DATA    = 1;
 
     // Fall before, just after and well before the target edge
     real offsets_ns [OFFSETS] = '{-0.1, 0.05, -7.3};
@@ -93,6 +98,8 @@ module reset_cross_tb;
 
     bbf_ahb_bridge_pre dut (
         .bus_rst_n       (bus_rst_n),
+`elsif RUN32
+    bbf_ahb_bridge_run32 dut (
 `else
     bbf_ahb_bridge dut (
 `endif
@@ -404,17 +411,25 @@ module reset_cross_tb;
     int  reset_kind;
     int  reset_edge;
     int  reset_aim;
+    int  reset_target = TARGET_REQUEST;
     real reset_offset_ns;
     bit  reset_armed   = 1'b0;
     bit  reset_done    = 1'b0;
     int  hit_start     = 0;
+    int  hit_data      = 0;
     int  hit_read_done = 0;
 
     // Edges that a bus or a core reset is aimed at
+    // A write's data edge is the first edge of its data phase, which
+    // takes hwdata into the holding register
     function automatic bit aimed_edge();
-        if (reset_kind == RESET_BUS)
-            return dut.start_request === 1'b1;
-        return dut.read_done === 1'b1;
+        if (reset_kind == RESET_CORE)
+            return dut.read_done === 1'b1;
+`ifndef PRE_MEND
+        if (reset_target == TARGET_DATA)
+            return dut.data_first_q === 1'b1 && dut.pending_write_q === 1'b1;
+`endif
+        return dut.start_request === 1'b1;
     endfunction
 
     initial begin : reset_driver
@@ -447,7 +462,9 @@ module reset_cross_tb;
 
             // Coverage of the request and read completion edges
             if (reset_offset_ns < 0.0 && -reset_offset_ns < cross_pkg::SETUP_NS && aimed_edge()) begin
-                if (reset_kind == RESET_BUS)
+                if (reset_kind == RESET_BUS && reset_target == TARGET_DATA)
+                    hit_data++;
+                else if (reset_kind == RESET_BUS)
                     hit_start++;
                 else
                     hit_read_done++;
@@ -561,7 +578,9 @@ module reset_cross_tb;
         if (kind == RESET_BUS)
             kind_name = "bus";
         place = $sformatf("edge %0d", edge_index);
-        if (aim >= 0 && kind == RESET_BUS)
+        if (aim >= 0 && kind == RESET_BUS && reset_target == TARGET_DATA)
+            place = $sformatf("data edge %0d", aim);
+        else if (aim >= 0 && kind == RESET_BUS)
             place = $sformatf("request edge %0d", aim);
         else if (aim >= 0)
             place = $sformatf("read completion %0d", aim);
@@ -625,20 +644,33 @@ module reset_cross_tb;
 
         // Resets aimed inside setup
         for (int seed = 1; seed <= seeds * AIMED_ROUNDS; seed++) begin
+            reset_target = TARGET_REQUEST;
             for (int aim = 0; aim < AIMED_STARTS; aim++)
                 for (int offset_index = 0; offset_index < AIMED_OFFSETS; offset_index++)
                     trial(RESET_BUS, 0, aim, aimed_offsets_ns[offset_index],
                           200 + aim * AIMED_OFFSETS + offset_index, seed);
+`ifndef PRE_MEND
+            reset_target = TARGET_DATA;
+            for (int aim = 0; aim < AIMED_WRITES; aim++)
+                for (int offset_index = 0; offset_index < AIMED_OFFSETS; offset_index++)
+                    trial(RESET_BUS, 0, aim, aimed_offsets_ns[offset_index],
+                          400 + aim * AIMED_OFFSETS + offset_index, seed);
+            reset_target = TARGET_REQUEST;
+`endif
             for (int aim = 0; aim < AIMED_READS; aim++)
                 for (int offset_index = 0; offset_index < AIMED_OFFSETS; offset_index++)
                     trial(RESET_CORE, 0, aim, aimed_offsets_ns[offset_index],
                           200 + aim * AIMED_OFFSETS + offset_index, seed);
         end
 
-        $display("NOTE %0d trials, %0d coin draws, bus reset before a request edge %0d times, core reset before a read completion edge %0d times",
-                 trials, cross_pkg::coins, hit_start, hit_read_done);
+        $display("NOTE %0d trials, %0d coin draws, bus reset before a request edge %0d times, before a data edge %0d times, core reset before a read completion edge %0d times",
+                 trials, cross_pkg::coins, hit_start, hit_data, hit_read_done);
         if (hit_start == 0 || hit_read_done == 0)
             fail("the resets never fell inside setup of the request or read completion edge");
+`ifndef PRE_MEND
+        if (hit_data == 0)
+            fail("no bus reset fell inside setup of a data edge");
+`endif
         if (errors == 0 && trials > 0)
             $display("BENCH PASS %0d trials", trials);
         else

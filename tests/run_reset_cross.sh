@@ -6,7 +6,10 @@
 # With PRE_MEND=1 the checks run on the pre-mend bridge and pass only
 # when the structural check and the bench both fail there, the bench
 # with a torn OKAY read at a core reset and a stray access at a bus
-# reset inside setup, after playing to its end.
+# reset inside setup, after playing to its end. With PRE_MEND=run32
+# they run on the bridge of run r32 and pass only when the structure
+# passes and the bench with an async master hands the core a write with
+# torn data.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,6 +25,11 @@ if [ "$PRE_MEND" = 1 ]; then
     top=bbf_ahb_bridge_pre
     sources="tests/ref/bbf_sync2_pre.sv tests/ref/bbf_ahb_bridge_pre.sv"
     define=-DPRE_MEND
+elif [ "$PRE_MEND" = run32 ]; then
+    name=reset-cross-run32
+    top=bbf_ahb_bridge_run32
+    sources="rtl/bbf_sync2.sv tests/ref/bbf_ahb_bridge_run32.sv"
+    define=-DRUN32
 else
     name=reset-cross
     top=bbf_ahb_bridge
@@ -39,6 +47,11 @@ finish() {
 }
 
 # Netlist
+if [ "$PRE_MEND" = run32 ] && ! sha256sum --quiet -c tests/ref/run32_shared.sha256; then
+    echo "FAIL netlist, RTL outside the run r32 copies differs from commit 7ed50df"
+    failed=1
+    finish
+fi
 for tool in yosys iverilog vvp python3; do
     if ! command -v $tool > /dev/null; then
         echo "FAIL netlist, no $tool"
@@ -98,6 +111,15 @@ for entry in $MASTERS; do
     if [ "$finished" != 1 ]; then
         echo "FAIL bench, $master master (no result, exit $status), see $log"
         failed=$((failed + 1))
+    elif [ "$PRE_MEND" = run32 ]; then
+        if echo "$result" | grep -q "^BENCH FAIL" \
+                && grep -q "^ERROR .* bus reset, .*core performed write .*, which no transfer issued" "$log"; then
+            echo "PASS bench fails on the bridge of run r32, $master master ($result)"
+            passed=$((passed + 1))
+        else
+            echo "FAIL bench does not fail as expected on the bridge of run r32, $master master ($result), see $log"
+            failed=$((failed + 1))
+        fi
     elif [ "$PRE_MEND" = 1 ]; then
         if echo "$result" | grep -q "^BENCH FAIL" \
                 && grep -q "^ERROR .* core reset, .*ended OKAY with .* the core sent" "$log" \

@@ -229,8 +229,15 @@ r32's.
   core reset can no longer repeat an access. `hresetn` enters the phase
   and the request on an `hclk` edge, the AHB domain takes no reset from
   `rst_n`, and the core's request synchronizer resets high (`make
-  check-reset-cross`, `make check-short-reset`). The bus latency is
-  release 1.2's.
+  check-reset-cross`, `make check-short-reset`).
+- The core takes a register request only while `STATUS.READY` is 1, so
+  a write that a core reset turns into ERROR is never performed (`make
+  check-address-reset`). A write is handed to the core one `hclk` edge
+  after its data is loaded, so a master that clears its outputs at once
+  at its reset cannot hand the core torn data (`make
+  check-reset-cross-async`). A read takes as long as in release 1.2,
+  and a write one `hclk` cycle more. These two mends came after run r32
+  and are not in its layout.
 - The hand-off SDC sets propagated clocks with no condition, and its
   check reads it with no flag of the flow.
 - Both revisions pass sign-off with the kit's extra DRC rules in full,
@@ -250,14 +257,11 @@ r32's.
   moved, and the slot-state update paths keep at least 4.125 ns of setup
   (record r32, section 4).
 
-Open on the present design: no release run was made, so it has no
-release bars, byte comparison or tag. With a bus master that clears
-`hwdata` at once at its reset, 12 of 708 trials of `make
-check-reset-cross-async` hand a write with torn data to the core, a
-master the interface specification, section 1.2, rules out
-(`signoff/pending`). The reset benches ran on RTL and on the bridge's
-own netlist, not on the final netlist. The items of release 1.2 below
-stay open apart from the cell area.
+Open on the present design: the two register handshake mends have no
+layout or sign-off yet. No release run was made, so it has no release
+bars, byte comparison or tag. The reset benches ran on RTL and on the
+bridge's own netlist, not on the final netlist. The items of release 1.2
+below stay open apart from the cell area.
 
 ### Release 1.2
 
@@ -379,7 +383,8 @@ signoff run signoff/bbf.toml --only lock,design,bench,coverage,mutants
 (`make check-cases`, `make check-taps`, `make check-read`, `make
 check-booth`, `make check-compare`, `make check-equiv`, `make
 check-fir-netlist`, `make check-overrun`, `make check-reset-cross`,
-`make check-short-reset`, `make check-mends-base`), the flow through global
+`make check-reset-cross-async`, `make check-short-reset`, `make
+check-address-reset`, `make check-mends-base`), the flow through global
 placement (`make ci-flow`), the floorplan check (`make
 check-floorplan`), the check of the IR-drop feed points (`make
 check-power-sources`) and `signoff run --early` on the placed database.
