@@ -375,7 +375,8 @@ a table write meets the same bunches.
 
 Three further RTL changes after freeze mend defects that a reading of
 the RTL against the interface specification found. Each has a bench of
-its own that fails on the RTL before the change (section 10).
+its own that fails on the RTL before the change (``make check-overrun``,
+``make check-reset-cross`` and ``make check-short-reset``).
 
 =====================================  ==========================  ==========================================
 Change                                 Files                       Reason
@@ -403,7 +404,8 @@ edge detector                                                      falls after a
 =====================================  ==========================  ==========================================
 
 Two more RTL changes mend the register handshake at a reset. Each also
-has a bench that fails on the RTL before it (section 10).
+has a bench that fails on the RTL before it (``make check-address-reset``
+and ``make check-reset-cross-async``).
 
 =====================================  ==========================  ==========================================
 Change                                 Files                       Reason
