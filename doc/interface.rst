@@ -416,9 +416,10 @@ in force in the core cycle after the core takes the request.
 
 A read with no handshake in progress ends 4 to 5 ``hclk`` cycles plus 4
 to 5 ``clk`` cycles after its address phase, a coefficient read one
-``clk`` cycle later, and a write one ``hclk`` cycle later. An access right behind another waits up to
-2 ``hclk`` cycles plus 3 ``clk`` cycles more for the handshake to return
-to idle. A staged write during a pending commit also waits for the load.
+``clk`` cycle later, and a write one ``hclk`` cycle later. An access
+right behind another waits up to 2 ``hclk`` cycles plus 3 ``clk`` cycles
+more for the handshake to return to idle. A staged write during a
+pending commit also waits for the load.
 
 The handshake follows these rules at a reset:
 

@@ -455,12 +455,12 @@ Netlist                     Logic cells   All cells     Cell area
 ==========================  ============  ============  ==============
 Frozen (run r12)            37,697
 Release 1.2 (run r24)       40,610                      690,994 um2
-Present (run r32)           31,776        38,543        565,952 um2
+Present (run r33)           31,816        38,583        566,513 um2
 ==========================  ============  ============  ==============
 
 Logic cells leave out buffers and ties, and all cells are the netlist's
 standard cells. The present scan netlist starts placement at
-51.04% of the locked core.
+51.05% of the locked core.
 
 10. Implementation checks
 =========================

@@ -99,6 +99,12 @@ r32   336144b    groute     +0.679     0         +0.040       0         n/a   2,
 r32   336144b    final      +1.004     0         +0.046       0         0     2,115,136     r32_mends_layout.rst
 r32   4cb5b82    sign-off   +1.142     0         +0.059       0         0     2,115,136     r32_mends_layout.rst
 r32   4cb5b82    sign-off   +1.142     0         +0.065       0         0     2,115,925     r32_mends_layout.rst
+r33   af85e7a    placement  +0.765     0         -0.496       n/a       n/a   2,061,114     r33_handshake_layout.rst
+r33   af85e7a    cts        +0.920     0         +0.026       n/a       n/a   2,100,588     r33_handshake_layout.rst
+r33   af85e7a    groute     +0.736     0         +0.048       0         n/a   2,113,987     r33_handshake_layout.rst
+r33   af85e7a    final      +0.898     0         +0.014       0         0     2,114,365     r33_handshake_layout.rst
+r33   99ef2ee    sign-off   +1.013     0         +0.038       0         0     2,114,365     r33_handshake_layout.rst
+r33   99ef2ee    sign-off   +1.013     0         +0.038       0         0     2,115,089     r33_handshake_layout.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).
@@ -121,7 +127,9 @@ routing. The r30 final row is the flow's extracted timing on revision
 0.1.4, and its sign-off row failed the electrical check (record r30). Run r31
 was stopped in detailed routing and left no record. The r32 rows are the
 base revision laid out again with the mends, its stages on revision
-0.1.4 and its sign-off rows the base and then the ECO revision.
+0.1.4 and its sign-off rows the base and then the ECO revision. The r33
+rows are the base revision laid out again with the register handshake
+mends, in the same way.
 r02 ran at 8 taps, every later run at 6. Runs r02 to r04 were made before
 the flow was committed, at the RTL of the commit named, and their full
 reports were not kept. Their figures are the report lines quoted in

@@ -9,7 +9,7 @@ sequencer holds the bunch counter, the event arming and an AHB-Lite
 register bank. The block is hardened flat in IHP SG13G2 with nine two-port
 512 x 32 SRAMs.
 
-![Routed layout of the base revision (run r32): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r32_routed.png)
+![Routed layout of the base revision (run r33): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r33_routed.png)
 
 The block comes in two revisions with the same outline, pins, clock tree
 and power grid. The base revision `bbf` behaves as the present FPGA
@@ -22,29 +22,30 @@ the routed base database (specification, section 8).
 The table compares the specification's targets with the measured
 figures of both revisions. Timing is sign-off's, with 5% derates and
 extracted parasitics, unless the row says otherwise. The figures come
-from run r32 at commit 4cb5b82, a development run signed off with
-`--record` (section Status). Release 1.2's figures are in record r26.
+from run r33, laid out at commit af85e7a and signed off at commit
+99ef2ee with `--record`, a development run (section Status). Release
+1.2's figures are in record r26.
 
-| Target | Specification | `bbf` (r32) | `bbf_eco` (r32) |
+| Target | Specification | `bbf` (r33) | `bbf_eco` (r33) |
 |---|---|---|---|
-| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +1.142 ns (func, slow) | +1.142 ns |
-| Release margin | +0.05 ns on both cell Liberty revisions | +1.142 ns on 0.1.3 (sign-off), +1.004 ns on 0.1.4 (own check) | +1.142 ns, +1.004 ns |
-| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.89 ns in the flow's extracted report | met |
-| Hold, 50 ps uncertainty | 0 ns | +0.059 ns (fast, func); +0.046 ns on 0.1.4 | +0.065 ns; +0.052 ns |
-| Scan shift | 25 MHz | setup +5.401 ns, hold +0.068 ns | setup +5.401 ns, hold +0.068 ns |
+| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +1.013 ns (func, slow) | +1.013 ns |
+| Release margin | +0.05 ns on both cell Liberty revisions | +1.013 ns on 0.1.3 (sign-off), +0.898 ns on 0.1.4 (own check) | +1.013 ns, +0.898 ns |
+| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.73 ns in the flow's extracted report | met |
+| Hold, 50 ps uncertainty | 0 ns | +0.038 ns (fast, both modes); +0.014 ns on 0.1.4 | +0.038 ns; +0.014 ns |
+| Scan shift | 25 MHz | setup +4.891 ns, hold +0.038 ns | setup +4.891 ns, hold +0.038 ns |
 | Sample-to-kick latency | at most 9 cycles | 9 cycles (bench) | 9 cycles |
 | Throughput | 3 bunches per cycle | 3.0 (bench) | 3.0 |
-| Core-clock insertion delay | at most 2.7 ns | 2.264 ns (own check, extracted) | 2.264 ns |
-| Outline | 3:2 at 52% starting utilization, fixed at freeze | 2,437.92 x 1,625.40 um die, 52.10% at freeze, 51.04% with the present netlist | the same |
+| Core-clock insertion delay | at most 2.7 ns | 2.288 ns (own check, extracted) | 2.288 ns |
+| Outline | 3:2 at 52% starting utilization, fixed at freeze | 2,437.92 x 1,625.40 um die, 52.10% at freeze, 51.05% with the present netlist | the same |
 | Die area (`die_area_um2`) | at most 3,962,596 um2 (locked at freeze) | 3,962,595 um2 | 3,962,595 um2 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | the same |
-| Static IR drop | 2.5% per rail (1.5% planned) | 0.11% (1.29 mV, VSS) | 0.11% |
-| Power | | 95.88 mW on the bench workload | 95.88 mW |
+| Static IR drop | 2.5% per rail (1.5% planned) | 0.10% (1.16 mV, VSS) | 0.10% |
+| Power | | 95.41 mW on the bench workload | 95.42 mW |
 | DRC, LVS | clean | 0 DRC violations, LVS match | the same |
 | SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | within at all 18 pins |
-| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (62 with diodes), 0 moved |
-| Synthesized cells | about 32,000, at most 48,000 in sign-off (1.5 times the planned size) | 38,543 (31,776 buffers and ties aside) | 38,545 (31,781) |
-| Placed cells | | 46,673 standard cells, 759,280 um2 | 46,735 standard cells, 760,070 um2 |
+| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (50 with diodes), 0 moved |
+| Synthesized cells | about 32,000, at most 48,000 in sign-off (1.5 times the planned size) | 38,583 (31,816 buffers and ties aside) | 38,585 (31,821) |
+| Placed cells | | 46,588 standard cells, 758,514 um2 | 46,638 standard cells, 759,237 um2 |
 | Mutants caught | | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 |
 
 Sign-off times the standard cells with the flow platform's copy of the
@@ -58,7 +59,7 @@ standard cells of the frozen netlist (663,160 um2) and the nine SRAMs
 rows and sites give a 2,417.76 x 1,602.72 um core (52.10%), and the
 insets of 10.08 um and 11.34 um give the 2,437.92 x 1,625.40 um die,
 3,962,595 um2 (specification, section 5.1). The present netlist starts
-placement at 51.04% of that core (run r32, specification, section 9).
+placement at 51.05% of that core (run r33, specification, section 9).
 
 ## Release 1.2
 
@@ -204,18 +205,18 @@ Open at release 1.0 (r19):
 
 ## Status
 
-### Present design, run r32
+### Present design, run r33
 
 The present design adds to release 1.2 the area recovery of design
-review finding C7 and three mends after freeze (specification, section
-9). It is not a release. Run r32 laid both revisions out again at commit
-336144b and signed them off from commit 4cb5b82, whose RTL and flow
+review finding C7 and five mends after freeze (specification, section
+9). It is not a release. Run r33 laid both revisions out again at commit
+af85e7a and signed them off from commit 99ef2ee, whose RTL and flow
 stages are the same, with `--record`. Figures in this subsection are run
-r32's.
+r33's.
 
 - Synthesis flattens the carry-save helpers, the slot update and the
   history wrapper into their users before optimization. The netlist has
-  565,952 um2 of standard cells, 38,543 cells in all and 31,776 logic
+  566,513 um2 of standard cells, 38,583 cells in all and 31,816 logic
   cells, buffers and ties aside, against 690,994 um2 and 40,610 logic
   cells in release 1.2. The sequencer compares an arming event by its
   bucket number, and the register bank registers each lane's E3 gain
@@ -236,16 +237,17 @@ r32's.
   after its data is loaded, so a master that clears its outputs at once
   at its reset cannot hand the core torn data (`make
   check-reset-cross-async`). A read takes as long as in release 1.2,
-  and a write one `hclk` cycle more. These two mends came after run r32
-  and are not in its layout.
+  and a write one `hclk` cycle more. The `gains` run's bus script is
+  generated for that crossing, and its expected kicks are the locked
+  ones.
 - The hand-off SDC sets propagated clocks with no condition, and its
   check reads it with no flag of the flow.
 - Both revisions pass sign-off with the kit's extra DRC rules in full,
-  and every own check: setup +1.142 ns in sign-off and +1.004 ns on
-  revision 0.1.4, hold +0.059 ns, insertion delay 2.264 ns, IR drop
-  0.11%, 95.88 mW, floorplan 23 of 23, scan 10 of 10 chains, reset 6 of
-  6 outputs, and the views' check with 2,868 comparisons a revision and
-  no failure:
+  and every own check: setup +1.013 ns in sign-off and +0.898 ns on
+  revision 0.1.4, hold +0.038 ns in sign-off and +0.014 ns on revision
+  0.1.4, insertion delay 2.288 ns, IR drop 0.10%, 95.41 mW, floorplan 23
+  of 23, scan 10 of 10 chains, reset 6 of 6 outputs, and the views'
+  check with 2,868 comparisons a revision and no failure:
 
   ```
   SIGNOFF PASS bbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -253,15 +255,18 @@ r32's.
   ```
 
 - The ECO revision was made again on the new base by its scripts: 42
-  gates and 6 buffers (48 in sign-off's count, 62 with diodes), none
-  moved, and the slot-state update paths keep at least 4.125 ns of setup
-  (record r32, section 4).
+  gates and 6 buffers (48 in sign-off's count, 50 with
+  diodes), none moved, and the slot-state update paths keep at least
+  3.799 ns of setup (record r33, section 4).
 
-Open on the present design: the two register handshake mends have no
-layout or sign-off yet. No release run was made, so it has no release
-bars, byte comparison or tag. The reset benches ran on RTL and on the
-bridge's own netlist, not on the final netlist. The items of release 1.2
-below stay open apart from the cell area.
+Open on the present design: no release run was made, so it has no
+release bars, byte comparison or tag. The reset benches ran on RTL and
+on the bridge's own netlist, not on the final netlist. The worst hold
+is a scan path into a gain-table register, +0.014 ns on revision 0.1.4
+of the cell Liberty, positive but thinner than run r32's +0.046 ns. The
+view of `hresetn`'s removal arc is up to 0.320 ns more pessimistic than
+flat timing, for a cause not analysed (record r33, section 6). The
+items of release 1.2 below stay open apart from the cell area.
 
 ### Release 1.2
 
