@@ -210,8 +210,24 @@ for lane in sorted(regions):
             buffers.append(buffer)
 print(f"apply_patch: {len(buffers)} select buffers added")
 
+# A new gate that an SRAM output drives, or a new net into an SRAM
+# input, gets its diode as in the base flow. Fill around each diode's
+# target gives way to it.
+tcl(f"source {flow_scripts}/macro_diodes.tcl")
+diodes = [block.findInst(name) for name in tcl("macro_diodes").split()]
+reach = 10 * dbu
+for diode in diodes:
+    x, y = diode.getLocation()
+    for inst in list(block.getInsts()):
+        if inst.getMaster().getName() in fill_masters:
+            box = inst.getBBox()
+            if abs(box.xMin() - x) <= reach and abs(box.yMin() - y) <= reach:
+                odb.dbInst_destroy(inst)
+                cleared += 1
+print(f"apply_patch: {len(diodes)} diodes added beside SRAM pins and the gates that SRAMs drive")
+
 # Only the new cells move in legalization
-new_cells = [inst for inst, lane in added] + buffers
+new_cells = [inst for inst, lane in added] + buffers + diodes
 new_names = {inst.getName() for inst in new_cells}
 for inst in block.getInsts():
     if inst.getName() not in new_names and inst.getPlacementStatus() == "PLACED":

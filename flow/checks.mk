@@ -24,7 +24,7 @@ MARGIN_LIB_fast    := sg13g2_stdcell_fast_1p32V_m40C.lib
 MARGIN_SPEF_slow   := slow_1p08V_125C.spef
 MARGIN_SPEF_fast   := fast_1p32V_m40C.spef
 
-.PHONY: check-clock check-scan check-reset check-negative check-margin
+.PHONY: check-clock check-scan check-reset check-negative check-margin check-macro-diodes check-antenna-strict
 
 # The databases are read here and never made, so that a check cannot
 # start a flow stage. A missing database fails inside the check.
@@ -67,6 +67,36 @@ check-margin:
 	$(PYTHON) flow/checks/margin_check.py --goal $(MARGIN_GOAL_NS) $(addprefix --judge ,$(MARGIN_JUDGE)) \
 	    $(foreach cells,$(MARGIN_REVISIONS),$(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/margin/$(cells)_$(mode)_$(corner).txt))) \
 	    2>&1 | tee $(CHECKS)/margin_check.log
+
+# An antenna diode beside each SRAM input and each gate an SRAM drives
+DIODE_DB ?= $(BUILD)/6_final.odb
+check-macro-diodes:
+	mkdir -p $(CHECKS)
+	DIODE_DB=$(DIODE_DB) timeout $(CHECK_SECONDS) \
+	    $(OPENROAD) -no_init -no_splash -exit flow/checks/macro_diodes.tcl \
+	    2>&1 | tee $(CHECKS)/macro_diodes.log
+
+# The kit's antenna deck made strict, on the GDS with the SRAMs' own
+# metal and gates: a driver or diode counts only from the metal that
+# joins it. The copy of the deck is written in the check's folder at
+# run time. It takes about an hour on a revision.
+ANTENNA_GDS     ?= $(BUILD)/6_final.gds
+ANTENNA_DIR     ?= $(CHECKS)/antenna_strict
+ANTENNA_TOP     ?= $(DESIGN)
+ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_SECONDS ?= 7200
+check-antenna-strict:
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	test -r $(ANTENNA_DECKS)/antenna.drc || { echo "FAIL antenna strict: no kit deck $(ANTENNA_DECKS)/antenna.drc"; exit 1; }
+	test -r $(ANTENNA_GDS) || { echo "FAIL antenna strict: no GDS $(ANTENNA_GDS)"; exit 1; }
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	$(PYTHON) flow/checks/antenna_strict.py --deck-only $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc
+	timeout $(ANTENNA_SECONDS) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/klayout.log 2>&1
+	$(PYTHON) flow/checks/antenna_strict.py $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/klayout.log \
+	    2>&1 | tee $(ANTENNA_DIR)/antenna_strict.log
 
 # Each check on faulty copies of a good database and on a missing one
 check-negative:

@@ -48,7 +48,7 @@ $(ECO_BUILD)/patch.json: $(ECO_SIGS)/patch
 
 # Patch, placement in the ECO regions, incremental route and fill
 $(ECO_SIGS)/7_final: FORCE | $(ECO_BUILD)/patch.json $(ECO_SPEF)_slow.spef
-	$(call eco_signature,$(ECO_BASE) $(ECO_BUILD)/patch.json $(ECO_SPEF)_slow.spef $(ECO_SPEF)_fast.spef eco/apply_patch.py flow/scripts/report.tcl $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS))
+	$(call eco_signature,$(ECO_BASE) $(ECO_BUILD)/patch.json $(ECO_SPEF)_slow.spef $(ECO_SPEF)_fast.spef eco/apply_patch.py flow/scripts/macro_diodes.tcl flow/scripts/report.tcl $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS))
 
 $(ECO_BUILD)/7_final.odb: $(ECO_SIGS)/7_final
 	BUILD=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -python -exit \
@@ -120,4 +120,6 @@ signoff-eco: $(ECO_BUILD)/7_final.gds $(ECO_BUILD)/1_synth.v
 	$(MAKE) check-reset CHECKS=$(ECO_CHECKS) RESET_DB=$(ECO_BUILD)/7_final.odb || failed=1; \
 	$(MAKE) check-margin CHECKS=$(ECO_CHECKS) MARGIN_DB=$(ECO_BUILD)/7_final.odb \
 	    MARGIN_PARASITICS=$(SIGNOFF_OUT)/$(DESIGN)_eco/parasitics || failed=1; \
+	$(MAKE) check-macro-diodes CHECKS=$(ECO_CHECKS) DIODE_DB=$(ECO_BUILD)/7_final.odb || failed=1; \
+	$(MAKE) check-antenna-strict CHECKS=$(ECO_CHECKS) ANTENNA_GDS=$(ECO_BUILD)/7_final.gds || failed=1; \
 	exit $$failed

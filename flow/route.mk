@@ -28,7 +28,7 @@ gds:          $(BUILD)/6_final.gds
 
 # Global route and antenna repair
 $(SIGNATURES)/5_1_grt: FORCE | $(BUILD)/4_cts.odb
-	$(call signature,$(BUILD)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/report.tcl $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS))
+	$(call signature,$(BUILD)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/macro_diodes.tcl flow/scripts/report.tcl $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS))
 
 $(BUILD)/5_1_grt.odb: $(SIGNATURES)/5_1_grt
 	$(OPENROAD) -no_init -no_splash -exit flow/scripts/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
@@ -220,4 +220,6 @@ signoff-base: $(BUILD)/6_final.gds $(BUILD)/1_synth.v handoff-views
 	$(MAKE) check-scan SCAN_DB=$(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) check-reset RESET_DB=$(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) check-margin MARGIN_DB=$(BUILD)/6_final.odb MARGIN_PARASITICS=build/signoff/$(DESIGN)/parasitics || failed=1; \
+	$(MAKE) check-macro-diodes DIODE_DB=$(BUILD)/6_final.odb || failed=1; \
+	$(MAKE) check-antenna-strict ANTENNA_GDS=$(BUILD)/6_final.gds || failed=1; \
 	exit $$failed

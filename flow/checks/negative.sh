@@ -76,6 +76,16 @@ expect_failure scan_swapped '^chain 0 clk length [0-9]+: fail' '^chain 9 hclk le
     make --no-print-directory check-scan CHECKS="$folder/scan_swapped" SCAN_DB="$folder/scan_swapped.odb"
 expect_failure reset_removed '^output hrdata: fail, [1-9][0-9]* unknown' -- \
     make --no-print-directory check-reset CHECKS="$folder/reset_removed" RESET_DB="$folder/reset_removed.odb"
+expect_failure diodes_absent '^FAIL macro diodes: [1-9][0-9]* of [0-9]+ pins without protection' -- \
+    make --no-print-directory check-macro-diodes CHECKS="$folder/diodes_absent" DIODE_DB="$database"
+if ${PYTHON:-python3} flow/checks/antenna_bad.py "$folder/antenna_bad.gds" > "$folder/antenna_bad_gds.log" 2>&1; then
+    expect_failure antenna_bad '^FAIL antenna strict: [1-9][0-9]* markers' 'Ant.b_Metal1 +1' -- \
+        make --no-print-directory check-antenna-strict ANTENNA_DIR="$folder/antenna_bad" \
+            ANTENNA_GDS="$folder/antenna_bad.gds" ANTENNA_TOP=antenna_bad
+else
+    echo "negative: antenna_bad.gds not written, see $folder/antenna_bad_gds.log"
+    failed=$((failed + 1))
+fi
 
 # Missing database
 expect_failure clock_missing "clock_targets: no database $missing" -- \
@@ -84,6 +94,11 @@ expect_failure scan_missing "^scan_flush: no database $missing" -- \
     make --no-print-directory check-scan CHECKS="$folder/scan_missing" SCAN_DB="$missing"
 expect_failure reset_missing "^reset_xcheck: no database $missing" -- \
     make --no-print-directory check-reset CHECKS="$folder/reset_missing" RESET_DB="$missing"
+expect_failure diodes_missing "macro_diodes: no database $missing" -- \
+    make --no-print-directory check-macro-diodes CHECKS="$folder/diodes_missing" DIODE_DB="$missing"
+expect_failure antenna_missing "^FAIL antenna strict: no GDS $folder/missing.gds" -- \
+    make --no-print-directory check-antenna-strict ANTENNA_DIR="$folder/antenna_missing" \
+        ANTENNA_GDS="$folder/missing.gds" ANTENNA_TOP=antenna_bad
 
 echo "negative: $passed passed, $failed failed"
 (( failed == 0 ))

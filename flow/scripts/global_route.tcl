@@ -13,6 +13,15 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
 # ====================================================================
+# Diodes beside the SRAMs' pins
+# ====================================================================
+
+# Legalization moves only the diodes and the cells in their way
+source $flow_root/scripts/macro_diodes.tcl
+set sram_diodes [macro_diodes_placed 4]
+check_placement -verbose
+
+# ====================================================================
 # Layers and pin access
 # ====================================================================
 
@@ -51,8 +60,12 @@ repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -match_cell_
     -sequence $setup_moves
 repair_timing -hold -hold_margin $hold_margin_ns -match_cell_footprint
 global_route -start_incremental
+# A buffer that the repair put between an SRAM pin and its diode leaves
+# the pin without one: the call adds what is missing
+lappend sram_diodes {*}[macro_diodes_placed 4]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_grt_congestion_timing.rpt
+puts "global_route: [llength $sram_diodes] diodes beside SRAM pins and the gates that SRAMs drive"
 
 # ====================================================================
 # Antenna repair
