@@ -276,14 +276,8 @@ tcl("global_route -end_incremental")
 # its name.
 tcl("remove_fillers")
 tcl(f"detailed_route -output_drc {reports}/7_1_patch_drc.rpt -verbose 1")
-tcl(f"""
-set round 0
-while {{[check_antennas] > 0 && $round < $antenna_rounds}} {{
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin_pct
-    detailed_route -output_drc {reports}/7_1_patch_drc.rpt -verbose 1
-    incr round
-}}
-""")
+tcl(f"source {flow_scripts}/antenna_repair.tcl")
+tcl(f"antenna_repair_rounds {reports}/7_1_patch_drc.rpt")
 violations = int(tcl("drt::detailed_route_num_drvs"))
 antenna_nets = int(tcl(f"check_antennas -report_file {reports}/7_1_patch_antennas.txt"))
 print(f"apply_patch: {violations} routing violations, {antenna_nets} antenna nets")

@@ -48,7 +48,7 @@ $(ECO_BUILD)/patch.json: $(ECO_SIGS)/patch
 
 # Patch, placement in the ECO regions, incremental route and fill
 $(ECO_SIGS)/7_final: FORCE | $(ECO_BUILD)/patch.json $(ECO_SPEF)_slow.spef
-	$(call eco_signature,$(ECO_BASE) $(ECO_BUILD)/patch.json $(ECO_SPEF)_slow.spef $(ECO_SPEF)_fast.spef eco/apply_patch.py flow/scripts/macro_diodes.tcl flow/scripts/report.tcl $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS))
+	$(call eco_signature,$(ECO_BASE) $(ECO_BUILD)/patch.json $(ECO_SPEF)_slow.spef $(ECO_SPEF)_fast.spef eco/apply_patch.py flow/scripts/macro_diodes.tcl flow/scripts/antenna_repair.tcl flow/scripts/report.tcl $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS))
 
 $(ECO_BUILD)/7_final.odb: $(ECO_SIGS)/7_final
 	BUILD=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -python -exit \

@@ -35,7 +35,7 @@ $(BUILD)/5_1_grt.odb: $(SIGNATURES)/5_1_grt
 
 # Detailed route
 $(SIGNATURES)/5_2_route: FORCE | $(BUILD)/5_1_grt.odb
-	$(call signature,$(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl $(OPENROAD_FILES),THREADS=$(THREADS))
+	$(call signature,$(BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl flow/scripts/antenna_repair.tcl $(OPENROAD_FILES),THREADS=$(THREADS))
 
 $(BUILD)/5_2_route.odb: $(SIGNATURES)/5_2_route
 	$(OPENROAD) -no_init -no_splash -exit flow/scripts/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
@@ -43,7 +43,7 @@ $(BUILD)/5_2_route.odb: $(SIGNATURES)/5_2_route
 # Timing repair on the extracted routed database, in two sessions since
 # extraction alters the wires
 $(SIGNATURES)/5_3_eco: FORCE | $(BUILD)/5_2_route.odb
-	$(call signature,$(BUILD)/5_2_route.odb flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl flow/scripts/report.tcl $(RCX_RULES) $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS))
+	$(call signature,$(BUILD)/5_2_route.odb flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl flow/scripts/antenna_repair.tcl flow/scripts/report.tcl $(RCX_RULES) $(OPENROAD_FILES) $(SDC_FILES),THREADS=$(THREADS))
 
 $(BUILD)/5_3_eco.odb: $(SIGNATURES)/5_3_eco
 	$(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log

@@ -21,14 +21,10 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 # Antenna repair after routing
 # ====================================================================
 
-# Each round reroutes the repaired nets, so it is repeated only while
-# the checker still finds a net over the ratio
-set round 0
-while {[check_antennas] > 0 && $round < $antenna_rounds} {
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin_pct
-    detailed_route -output_drc $drc_report -verbose 1
-    incr round
-}
+# Nets over the ratio less the margin get diodes, and each round that
+# adds one routes again (flow/scripts/antenna_repair.tcl)
+source $flow_root/scripts/antenna_repair.tcl
+set round [antenna_repair_rounds $drc_report]
 
 # ====================================================================
 # Checks

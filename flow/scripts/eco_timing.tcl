@@ -105,12 +105,8 @@ global_route -end_incremental
 
 set drc_report $::env(REPORTS)/5_3_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-set round 0
-while {[check_antennas] > 0 && $round < $antenna_rounds} {
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin_pct
-    detailed_route -output_drc $drc_report -verbose 1
-    incr round
-}
+source $flow_root/scripts/antenna_repair.tcl
+set round [antenna_repair_rounds $drc_report]
 
 set violations   [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $::env(REPORTS)/5_3_eco_antennas.txt]
