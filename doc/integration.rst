@@ -21,8 +21,8 @@ register map and the timing budgets are the same in both.
 
 The ECO revision was made on the routed database of the base revision
 by a script (design specification, section 8). It adds 42 gates, 6
-buffers and 2 antenna diodes in the three ECO regions and along the
-rerouted nets, and it moves no other cell (run r33).
+buffers and 9 antenna diodes in the three ECO regions and along the
+rerouted nets, and it moves no other cell (run r34).
 
 2. Hand-off views
 =================
@@ -117,27 +117,29 @@ the slow-corner SPEF of the hand-off views.
 =========================================  ============  ============
 Figure, ns                                 ``bbf``       ``bbf_eco``
 =========================================  ============  ============
-``clk`` insertion delay, slow              2.288         2.288
-``clk`` mean arrival, slow                 1.804         1.804
-``clk`` mean arrival, fast                 0.779         0.779
-``clk`` late arrival, slow (max budgets)   1.918         1.918
-``clk`` early arrival, fast (min budgets)  0.725         0.725
-``hclk`` mean arrival, slow                0.611         0.611
-``hclk`` mean arrival, fast                0.248         0.248
-``hclk`` late arrival, slow                0.649         0.649
-``hclk`` early arrival, fast               0.231         0.231
-Port register skew, ``clk``, slow          0.083         0.083
+``clk`` insertion delay, slow              2.252         2.252
+``clk`` mean arrival, slow                 1.791         1.791
+``clk`` mean arrival, fast                 0.774         0.774
+``clk`` late arrival, slow (max budgets)   1.902         1.903
+``clk`` early arrival, fast (min budgets)  0.722         0.722
+``hclk`` mean arrival, slow                0.603         0.603
+``hclk`` mean arrival, fast                0.246         0.246
+``hclk`` late arrival, slow                0.641         0.641
+``hclk`` early arrival, fast               0.229         0.229
+Port register skew, ``clk``, slow          0.099         0.101
 =========================================  ============  ============
 
-The figures come from run r33. The ECO revision keeps the base clock
-tree, and in run r33 its arrivals equal the base's to the picosecond.
+The figures come from run r34. The ECO revision keeps the base clock
+tree, and in run r34 its arrivals are within 0.002 ns of the base's;
+the register nearest the mean arrival, which gives the late arrival,
+is another one in the ECO revision.
 
 The hand-off SDC propagates both clocks on its own, with no flag of the
 flow. It was read in an STA session that never loaded the sign-off
 tool's Tcl helper and set no variable of the flow, and its port slacks were compared with those
 of the project's SDC on the same database and SPEF: setup at the slow
 corner and hold at the fast corner. For both revisions and both modes
-the largest difference was 0.2 ps in run r33 (309 slacks in functional
+the largest difference was 0.4 ps in run r34 (309 slacks in functional
 mode, 260 in shift mode), which is the rounding of the written numbers.
 In run r24 the base revision's comparison was also made on sign-off's
 own extraction, with the same result. With the mean arrival
@@ -147,22 +149,22 @@ hold), which is why the copy takes the latter.
 
 The block's internal paths keep a setup margin at the slow corner in
 both revisions, on both revisions of the standard-cell Liberty (run
-r33). The table gives the worst slacks with sign-off's extraction, the
+r34). The table gives the worst slacks with sign-off's extraction, the
 SDC's 5% derates and its uncertainties.
 
 =================================  ============  ============
 Worst slack, ns                    Cells 0.1.3   Cells 0.1.4
 =================================  ============  ============
-Setup, functional, slow            +1.013        +0.898
-Setup, shift, slow                 +4.891        +3.649
-Hold, fast, both modes             +0.038        +0.014
-Hold, slow, both modes             +0.147        +0.130
+Setup, functional, slow            +0.849        +0.739
+Setup, shift, slow                 +3.723        +3.703
+Hold, fast, both modes             +0.047        +0.019
+Hold, slow, both modes             +0.181        +0.154
 =================================  ============  ============
 
 The figures are the lower of the two revisions of the block. The worst
 setup path runs from the register bank's access address to the enable
 of a gain-table clock gate, which is internal to the block. A chip that times the block flat with either cell revision
-should see no internal violation with up to +0.898 ns of extra
+should see no internal violation with up to +0.739 ns of extra
 uncertainty or extraction difference.
 
 5. Resets
@@ -227,9 +229,9 @@ VSS straps                   75 um above the core's lower edge, then every 100 u
 Feed points                  64 TopMetal1 straps x 16 crossings on each net
 ===========================  ==============================================
 
-With these feed points the sign-off runs read a static drop of 0.10%
-(1.16 mV, on VSS) on the base revision, at 95.41 mW on the bench's
-workload (run r33), within the block's planned 1.5%. The ECO revision reads the same.
+With these feed points the sign-off runs read a static drop of 0.13%
+(1.58 mV, on VSS) on the base revision, at 95.40 mW on the bench's
+workload (run r34), within the block's planned 1.5%. The ECO revision reads the same.
 
 7. Scan
 =======
@@ -238,7 +240,7 @@ The block has ten chains. Chains 0 to 8 hold the core domain's
 flip-flops and chain 9 the AHB domain's, so no chain mixes the clocks.
 ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it. The ECO
 revision adds no flip-flop, so its chains are those of the base. The
-lengths are those of run r33, whose netlist has 4,377 core flip-flops
+lengths are those of runs r33 and r34, whose netlist has 4,377 core flip-flops
 against 4,599 in release 1.2.
 
 =========  ======  ==============  ===============================
@@ -467,3 +469,11 @@ both revisions once their views are built.
   write's address phase were simulated on the whole block's RTL
   (``make check-short-reset`` and ``make check-address-reset``). None of
   them ran on the final netlist.
+- Antenna ratios were measured on each revision's GDS with the kit's
+  deck, the SRAMs' own metal and gates included, in a copy that counts a
+  driver or diode only from the metal that joins it (``make
+  check-antenna-strict``). Every net into or out of an SRAM was under
+  the ratio in run r34, but one gate inside the block was not: the
+  enable of lane 0's active-coefficient clock gate, at 200.5 against
+  200 from Metal4 up. The block's ports were not measured with the
+  chip's wires on them.

@@ -187,6 +187,15 @@ the north-south traffic, because Metal5 is the only signal layer over a
 macro. A placement strip under each SRAM's pin edge is kept for the read
 registers and the hold buffers of the SRAM inputs.
 
+An ``sg13g2_antennanp`` lies on the net of each SRAM input and of each
+gate input that an SRAM output drives, within 20 um of the pin. The
+SRAM's LEF states the metal inside the macro, up to 41% of the antenna
+ratio at an address pin, but the router's antenna check and repair do
+not add it to the routed wire, so a net into an SRAM can break the
+kit's rule in the GDS while the router's check passes. The global route
+stage adds the diodes before routing and again after its repairs
+(``flow/scripts/macro_diodes.tcl``), and the ECO stage after its patch.
+
 The bunch counter sits at the west end of the north band, beside the
 lanes' input registers, and the event registers are placed with it, so
 the wire from the ``event_*`` pins in the east half falls in the input
@@ -466,11 +475,12 @@ standard cells. The present scan netlist starts placement at
 =========================
 
 The sign-off run does not measure the clock targets of section 6, the
-scan shift or the state of the outputs after reset, so the block has its
-own checks for them. Each check reads a database, prints one line for each
-item and a closing line with the numbers passed and failed, and fails when
-its database or a tool is missing or its output cannot be read. The
-sign-off target runs all three on the final database. Results go to
+scan shift or the state of the outputs after reset, and its antenna check
+sees of an SRAM only what the SRAM's LEF states, so the block has its
+own checks for them. Each check reads a database (the antenna check a
+GDS), prints its items and a closing line, and fails when its input or a
+tool is missing or its output cannot be read. The sign-off target runs
+every one of them on the final database of each revision. Results go to
 ``build/checks/bbf`` unless ``CHECKS`` names another folder.
 
 10.1 Checks and limits
@@ -478,23 +488,39 @@ sign-off target runs all three on the final database. Results go to
 
 The checks, their limits and their commands are listed below.
 
-======  ===============================================  =====================================================
-Check   Limit                                            Command
-======  ===============================================  =====================================================
-Clock   insertion delay at most 2.7 ns at the slow       ``make check-clock CLOCK_DB=db [CLOCK_SPEF=spef]``
-        corner, SRAM clock lead 0.6 to 0.9 ns at all
-        18 pins, port register skew reported only
-Scan    every chain shifts its pattern through           ``make check-scan SCAN_DB=db``
-        unchanged, 10 chains with only their own clock
-        running
-Reset   the six control outputs known and at their       ``make check-reset RESET_DB=db``
-        idle value from the fourth cycle after release
-        until 300 ``hclk`` cycles have passed
-Margin  functional setup at least 0.05 ns and shift      ``make check-margin MARGIN_DB=db
-        setup and every hold above 0 at the slow and     MARGIN_PARASITICS=folder``
-        fast corners, on the kit's cell Liberty
-        (revision 0.1.4), on sign-off's SPEF
-======  ===============================================  =====================================================
+=======  ===============================================  =====================================================
+Check    Limit                                            Command
+=======  ===============================================  =====================================================
+Clock    insertion delay at most 2.7 ns at the slow       ``make check-clock CLOCK_DB=db [CLOCK_SPEF=spef]``
+         corner, SRAM clock lead 0.6 to 0.9 ns at all
+         18 pins, port register skew reported only
+Scan     every chain shifts its pattern through           ``make check-scan SCAN_DB=db``
+         unchanged, 10 chains with only their own clock
+         running
+Reset    the six control outputs known and at their       ``make check-reset RESET_DB=db``
+         idle value from the fourth cycle after release
+         until 300 ``hclk`` cycles have passed
+Margin   functional setup at least 0.05 ns and shift      ``make check-margin MARGIN_DB=db
+         setup and every hold above 0 at the slow and     MARGIN_PARASITICS=folder``
+         fast corners, on the kit's cell Liberty
+         (revision 0.1.4), on sign-off's SPEF
+Diodes   an ``sg13g2_antennanp`` on the net within 20     ``make check-macro-diodes DIODE_DB=db``
+         um of each SRAM input and of each gate input
+         that an SRAM output drives
+Antenna  no marker of the kit's antenna deck on the GDS,  ``make check-antenna-strict ANTENNA_GDS=gds``
+         with the SRAMs' own metal and gates, in a copy
+         of the deck that counts a driver or diode only
+         from the metal that joins it
+=======  ===============================================  =====================================================
+
+The antenna check writes its copy of the kit's deck into its folder at
+each run and fails unless the copy differs from the kit's deck in
+exactly three places: no net is taken as protected as a whole, each
+layer's ratio is counted with the diffusions joined up to that layer,
+and a layer whose metal joins a diffusion of over 0.16 um2 adds nothing.
+It fails on any marker, on a log that shows an error or does not reach
+the deck's last rule, and on a report it cannot read. The limit is the
+deck's, a cumulative ratio of 200 for metal and 20 for vias.
 
 Without ``CLOCK_SPEF`` the clock check uses the placement estimate of the
 parasitics. ``CLOCK_LIMIT_NS`` can tighten its insertion limit, and a
@@ -549,7 +575,18 @@ Reset          ``RESET_B`` of the ``hrdata[0]`` register     ``output hrdata: fa
                tied high
 Missing        no database, for each of the three checks     ``scan_flush: no database ...``, ``reset_xcheck: no database ...``,
                                                              and ``clock_targets: no database ...`` in the tool's error line
+Diodes         the database itself, ``4_cts.odb``, which     ``FAIL macro diodes: 3024 of 3024 pins without protection within 20.0 um``
+               has no diode yet
+Antenna        a GDS that ``flow/checks/antenna_bad.py``     ``FAIL antenna strict: 7 markers``, with ``Ant.b_Metal1`` to
+               writes: one gate under a 50 by 50 um Metal1   ``Ant.b_TopMetal2`` at a ratio of 19,230.8
+               plate, with no diffusion on its net
+Missing        no database for the diode check, no GDS for   ``macro_diodes: no database ...`` in the tool's error line, and
+               the antenna check                             ``FAIL antenna strict: no GDS ...``
 =============  ============================================  ==========================================================================
+
+The last three rows joined the negative run in run r34, on whose
+``4_cts.odb`` the whole run passed in 78 s, closing with ``negative: 11
+passed, 0 failed``, and an insertion delay of 2.330 ns in the first row.
 
 The check of the IR-drop feed points (``make check-power-sources``) was
 seen to fail by hand once, on a copy of the committed feed points with
@@ -581,4 +618,16 @@ the margin check at +0.158 ns of setup and +0.035 ns of hold on revision
 starting-utilization item was seen to fail, at 53.05% of the core, when
 its frozen cell area was set to 700,000 um2. The negative run was not
 repeated on the r24 databases.
+
+On both final databases of run r34 the diode check passed on 3,024 of
+3,024 pins (2,808 SRAM inputs and 216 gates that SRAM outputs drive),
+with 1,505 diodes beside them. The antenna check failed on both GDS
+files, with 8 markers on one gate: the ``GATE`` input of
+``u_lane0.u_coefficients.u_active_gate.u_cell`` at a cumulative ratio of
+200.5 from Metal4 to TopMetal2, against 200. No net into or out of an
+SRAM had a marker. Each run of the deck took about 17 minutes. The
+other checks passed on both, with an insertion delay of 2.252 ns, port
+register skews of 0.099 and 0.101 ns, 10 of 10 chains, 6 of 6 outputs
+and the margin check at +0.739 ns of setup and +0.019 ns of hold on
+revision 0.1.4.
 

@@ -105,6 +105,12 @@ r33   af85e7a    groute     +0.736     0         +0.048       0         n/a   2,
 r33   af85e7a    final      +0.898     0         +0.014       0         0     2,114,365     r33_handshake_layout.rst
 r33   99ef2ee    sign-off   +1.013     0         +0.038       0         0     2,114,365     r33_handshake_layout.rst
 r33   99ef2ee    sign-off   +1.013     0         +0.038       0         0     2,115,089     r33_handshake_layout.rst
+r34   efe5f0e    placement  +0.765     0         -0.496       n/a       n/a   2,061,114     r34_sram_diodes.rst
+r34   efe5f0e    cts        +0.920     0         +0.026       n/a       n/a   2,100,588     r34_sram_diodes.rst
+r34   1560ec4    groute     +0.722     0         +0.025       0         n/a   2,121,971     r34_sram_diodes.rst
+r34   1560ec4    final      +0.739     0         +0.023       0         0     2,122,301     r34_sram_diodes.rst
+r34   cb80799    sign-off   +0.849     0         +0.047       0         0     2,122,301     r34_sram_diodes.rst
+r34   cb80799    sign-off   +0.849     0         +0.047       0         0     2,123,063     r34_sram_diodes.rst
 ====  =========  =========  =========  ========  ===========  ========  ====  ============  ==============================================
 
 Area is the placed design area that OpenROAD reports (cells and macros).
@@ -129,7 +135,10 @@ was stopped in detailed routing and left no record. The r32 rows are the
 base revision laid out again with the mends, its stages on revision
 0.1.4 and its sign-off rows the base and then the ECO revision. The r33
 rows are the base revision laid out again with the register handshake
-mends, in the same way.
+mends, in the same way. The r34 rows are the base revision laid out
+again with diodes beside the SRAMs' pins, in the same way; its placement
+and tree stages ran at efe5f0e, with r33's figures, and its final row
+stood for both commits named in the record.
 r02 ran at 8 taps, every later run at 6. Runs r02 to r04 were made before
 the flow was committed, at the RTL of the commit named, and their full
 reports were not kept. Their figures are the report lines quoted in

@@ -2,12 +2,11 @@
 # antenna_repair.tcl : antenna rounds on a detail-routed database
 # ====================================================================
 #
-# The router's antenna check judges a net only above the ratio, but the
-# GDS can read a net within 1% of the ratio as over it: a clock gate's
-# input read 199.3 against 200 here and 200.5 in the GDS. So each round
-# repairs every net over the ratio less antenna_margin_pct, not only the
-# nets that check_antennas finds, and routes again while a round adds a
-# diode.
+# Each round calls repair_antennas with antenna_margin_pct, whether or
+# not check_antennas finds a net over the ratio, and routes again while
+# a round adds a diode. The margin does not reach every net near the
+# ratio: in run r34 the enable of a clock gate that the router's check
+# read at 199.3 of 200 got no diode, and the GDS read it at 200.5.
 #
 # Returns the number of rounds that added diodes.
 

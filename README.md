@@ -9,7 +9,7 @@ sequencer holds the bunch counter, the event arming and an AHB-Lite
 register bank. The block is hardened flat in IHP SG13G2 with nine two-port
 512 x 32 SRAMs.
 
-![Routed layout of the base revision (run r33): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r33_routed.png)
+![Routed layout of the base revision (run r34): three lane bands, each under its row of three SRAMs, and the sequencer band along the north edge](runs/img/r34_routed.png)
 
 The block comes in two revisions with the same outline, pins, clock tree
 and power grid. The base revision `bbf` behaves as the present FPGA
@@ -22,30 +22,31 @@ the routed base database (specification, section 8).
 The table compares the specification's targets with the measured
 figures of both revisions. Timing is sign-off's, with 5% derates and
 extracted parasitics, unless the row says otherwise. The figures come
-from run r33, laid out at commit af85e7a and signed off at commit
-99ef2ee with `--record`, a development run (section Status). Release
-1.2's figures are in record r26.
+from run r34, laid out at commits 1560ec4 and cb80799 and signed off at
+commit cb80799 with `--record`, a development run (section Status).
+Release 1.2's figures are in record r26.
 
-| Target | Specification | `bbf` (r33) | `bbf_eco` (r33) |
+| Target | Specification | `bbf` (r34) | `bbf_eco` (r34) |
 |---|---|---|---|
-| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +1.013 ns (func, slow) | +1.013 ns |
-| Release margin | +0.05 ns on both cell Liberty revisions | +1.013 ns on 0.1.3 (sign-off), +0.898 ns on 0.1.4 (own check) | +1.013 ns, +0.898 ns |
-| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.73 ns in the flow's extracted report | met |
-| Hold, 50 ps uncertainty | 0 ns | +0.038 ns (fast, both modes); +0.014 ns on 0.1.4 | +0.038 ns; +0.014 ns |
-| Scan shift | 25 MHz | setup +4.891 ns, hold +0.038 ns | setup +4.891 ns, hold +0.038 ns |
+| Core clock | 8.525 ns, 0.26 ns uncertainty | setup slack +0.849 ns (func, slow) | +0.849 ns |
+| Release margin | +0.05 ns on both cell Liberty revisions | +0.849 ns on 0.1.3 (sign-off), +0.739 ns on 0.1.4 (own check) | +0.849 ns, +0.739 ns |
+| AHB clock | 20 ns, 0.6 ns uncertainty | met, +8.74 ns in the flow's extracted report | met |
+| Hold, 50 ps uncertainty | 0 ns | +0.047 ns (fast, both modes); +0.019 ns on 0.1.4 | +0.047 ns; +0.019 ns |
+| Scan shift | 25 MHz | setup +3.723 ns, hold +0.047 ns | setup +3.723 ns, hold +0.047 ns |
 | Sample-to-kick latency | at most 9 cycles | 9 cycles (bench) | 9 cycles |
 | Throughput | 3 bunches per cycle | 3.0 (bench) | 3.0 |
-| Core-clock insertion delay | at most 2.7 ns | 2.288 ns (own check, extracted) | 2.288 ns |
+| Core-clock insertion delay | at most 2.7 ns | 2.252 ns (own check, extracted) | 2.252 ns |
 | Outline | 3:2 at 52% starting utilization, fixed at freeze | 2,437.92 x 1,625.40 um die, 52.10% at freeze, 51.05% with the present netlist | the same |
 | Die area (`die_area_um2`) | at most 3,962,596 um2 (locked at freeze) | 3,962,595 um2 | 3,962,595 um2 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | the same |
-| Static IR drop | 2.5% per rail (1.5% planned) | 0.10% (1.16 mV, VSS) | 0.10% |
-| Power | | 95.41 mW on the bench workload | 95.42 mW |
+| Static IR drop | 2.5% per rail (1.5% planned) | 0.13% (1.58 mV, VSS) | 0.13% |
+| Power | | 95.40 mW on the bench workload | 95.41 mW |
 | DRC, LVS | clean | 0 DRC violations, LVS match | the same |
+| Antenna | the kit's ratio of 200 | sign-off's check clean; the kit's deck with the SRAMs' own metal, counting a diffusion only from the metal that joins it (own check): one gate at 200.5, a miss | the same gate at 200.5 |
 | SRAM clock lead | 0.6 to 0.9 ns (plan) | within at all 18 pins | within at all 18 pins |
-| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (50 with diodes), 0 moved |
+| ECO size | at most 150 added, 300 moved | | 48 added in sign-off's count (57 with the router's diodes), 0 moved |
 | Synthesized cells | about 32,000, at most 48,000 in sign-off (1.5 times the planned size) | 38,583 (31,816 buffers and ties aside) | 38,585 (31,821) |
-| Placed cells | | 46,588 standard cells, 758,514 um2 | 46,638 standard cells, 759,237 um2 |
+| Placed cells | | 48,082 standard cells (1,588 antenna diodes), 766,450 um2 | 48,139 standard cells, 767,212 um2 |
 | Mutants caught | | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 |
 
 Sign-off times the standard cells with the flow platform's copy of the
@@ -205,14 +206,16 @@ Open at release 1.0 (r19):
 
 ## Status
 
-### Present design, run r33
+### Present design, run r34
 
 The present design adds to release 1.2 the area recovery of design
-review finding C7 and five mends after freeze (specification, section
-9). It is not a release. Run r33 laid both revisions out again at commit
-af85e7a and signed them off from commit 99ef2ee, whose RTL and flow
-stages are the same, with `--record`. Figures in this subsection are run
-r33's.
+review finding C7, five mends after freeze (specification, section 9)
+and antenna diodes beside the SRAMs' pins. It is not a release. Run r34
+laid both revisions out again, from global route on at commits 1560ec4
+and cb80799, and signed them off at commit cb80799 with `--record`. The
+present commit differs from cb80799 in the documents and in one comment
+of `flow/scripts/antenna_repair.tcl` (record r34, section 1). Figures in
+this subsection are run r34's.
 
 - Synthesis flattens the carry-save helpers, the slot update and the
   history wrapper into their users before optimization. The netlist has
@@ -242,31 +245,60 @@ r33's.
   ones.
 - The hand-off SDC sets propagated clocks with no condition, and its
   check reads it with no flag of the flow.
+- An `sg13g2_antennanp` lies within 20 um of each SRAM input and of
+  each gate that an SRAM output drives: 1,505 diodes on 3,024 pins
+  (specification, section 5.2). The SRAM's LEF states the metal inside
+  the macro, but the router's antenna check and repair do not add it to
+  the routed wire, and in run r33 two address nets of lane 0 SRAM 1 read
+  243 and 229 against 200 in the GDS. `make check-macro-diodes` finds
+  every pin protected in both revisions, and fails on the tree's
+  database, which has no diode yet.
+- `make check-antenna-strict` runs the kit's antenna deck on the GDS,
+  with the SRAMs' own metal and gates, in a copy that counts a driver or
+  diode only from the metal that joins it. Sign-off's antenna check
+  sees of a macro only what its LEF states, so this check stands in for
+  the nets into and out of the SRAMs. It finds no SRAM net over the
+  ratio, and one gate over it (see Open below).
 - Both revisions pass sign-off with the kit's extra DRC rules in full,
-  and every own check: setup +1.013 ns in sign-off and +0.898 ns on
-  revision 0.1.4, hold +0.038 ns in sign-off and +0.014 ns on revision
-  0.1.4, insertion delay 2.288 ns, IR drop 0.10%, 95.41 mW, floorplan 23
-  of 23, scan 10 of 10 chains, reset 6 of 6 outputs, and the views'
-  check with 2,868 comparisons a revision and no failure:
+  and every own check but the strict antenna check: setup +0.849 ns in
+  sign-off and +0.739 ns on revision 0.1.4, hold +0.047 ns in sign-off
+  and +0.019 ns on revision 0.1.4, insertion delay 2.252 ns, IR drop
+  0.13%, 95.40 mW, floorplan 23 of 23, scan 10 of 10 chains, reset 6 of
+  6 outputs, and the views' check with 2,868 comparisons a revision and
+  no failure. Sign-off ran in a checkout that did not sit beside the
+  locked files, so its lock check read N/A there; run from the project's
+  checkout, the lock check passed for both revisions:
 
   ```
-  SIGNOFF PASS bbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-  SIGNOFF PASS bbf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS bbf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS bbf_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
   ```
 
 - The ECO revision was made again on the new base by its scripts: 42
-  gates and 6 buffers (48 in sign-off's count, 50 with
-  diodes), none moved, and the slot-state update paths keep at least
-  3.799 ns of setup (record r33, section 4).
+  gates and 6 buffers (48 in sign-off's count, 57 with the router's
+  diodes), none moved, no new SRAM diode needed, and the slot-state
+  update paths keep at least 3.711 ns of setup (record r34, section 4).
 
-Open on the present design: no release run was made, so it has no
-release bars, byte comparison or tag. The reset benches ran on RTL and
-on the bridge's own netlist, not on the final netlist. The worst hold
-is a scan path into a gain-table register, +0.014 ns on revision 0.1.4
-of the cell Liberty, positive but thinner than run r32's +0.046 ns. The
-view of `hresetn`'s removal arc is up to 0.320 ns more pessimistic than
-flat timing, for a cause not analysed (record r33, section 6). The
-items of release 1.2 below stay open apart from the cell area.
+Open on the present design:
+
+- Antenna, a miss in both revisions: the enable input (`GATE`) of lane
+  0's active-coefficient clock gate
+  (`u_lane0.u_coefficients.u_active_gate.u_cell`, net `net12163`) reads a
+  cumulative ratio of 200.5 against 200 from Metal4 up in the strict
+  copy of the kit's deck. The router's check reads it at 199.3, and
+  `repair_antennas` with its margin of 10% found no violation there, so
+  no antenna round gave it a diode (record r34, section 3). `make
+  check-antenna-strict` fails on both revisions for it.
+- No release run was made, so the design has no release bars, byte
+  comparison or tag.
+- The reset benches ran on RTL and on the bridge's own netlist, not on
+  the final netlist.
+- The worst hold is a scan path into a gain-table register, +0.019 ns
+  on revision 0.1.4 of the cell Liberty.
+- The view of `hresetn`'s removal arc is 0.104 to 0.341 ns more
+  pessimistic than flat timing, for a cause not analysed (record r34,
+  section 3).
+- The items of release 1.2 below stay open apart from the cell area.
 
 ### Release 1.2
 
@@ -405,7 +437,10 @@ then makes the ECO revision from the base database and signs that off in
 the same way (`signoff-base`, then `signoff-eco`). Among the own checks,
 `make check-margin` times each final database on the kit's cell Liberty
 (revision 0.1.4), which sign-off does not read, and fails below 0.05 ns
-of functional setup or on a hold that is not positive. Stages redo only when their
+of functional setup or on a hold that is not positive; `make
+check-macro-diodes` and `make check-antenna-strict` (about 20 minutes a
+revision) judge the antenna diodes of the SRAMs' pins and the GDS's
+antenna ratios with the SRAMs' own metal. Stages redo only when their
 inputs' content changes. Every stage of both flows must run with the same
 `THREADS` (8), since the thread count is part of each stage's inputs.
 `SIGNOFF_FLAGS=--release` applies the release bars, as in run r19.
