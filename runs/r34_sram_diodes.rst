@@ -10,12 +10,13 @@ r34: both revisions laid out again with the SRAM diodes
 1. Run
 ======
 
-The GDS of run r33 broke the kit's antenna rule on two nets into lane 0
-SRAM 1, ``A_ADDR[7]`` and ``A_ADDR[6]``, at cumulative ratios of 243 and
-229 on Metal3 against 200, counted with the metal and gates inside the
-macro. The router's check passed, since it does not add the metal that
-the SRAM's LEF states for each pin (up to 41% of the ratio at an address
-pin) to the routed wire.
+The GDS of run r33 was reported to break the kit's antenna rule on two
+nets into lane 0 SRAM 1, ``A_ADDR[7]`` and ``A_ADDR[6]``, at cumulative
+ratios of 243 and 229 on Metal3 against 200, counted with the metal and
+gates inside the macro. This run did not measure r33's GDS, which was
+not on this machine. The router's check passed those nets, since it
+does not add the metal that the SRAM's LEF states for each pin (up to
+41% of the ratio at an address pin) to the routed wire.
 
 This run adds an ``sg13g2_antennanp`` beside each SRAM input and beside
 each gate that an SRAM output drives (design specification, section

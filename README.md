@@ -249,8 +249,9 @@ this subsection are run r34's.
   each gate that an SRAM output drives: 1,505 diodes on 3,024 pins
   (specification, section 5.2). The SRAM's LEF states the metal inside
   the macro, but the router's antenna check and repair do not add it to
-  the routed wire, and in run r33 two address nets of lane 0 SRAM 1 read
-  243 and 229 against 200 in the GDS. `make check-macro-diodes` finds
+  the routed wire; in run r33's GDS two address nets of lane 0 SRAM 1
+  were reported at 243 and 229 against 200, with the macro's own metal
+  and gates counted. `make check-macro-diodes` finds
   every pin protected in both revisions, and fails on the tree's
   database, which has no diode yet.
 - `make check-antenna-strict` runs the kit's antenna deck on the GDS,
